@@ -47,12 +47,27 @@
     "files": [
       "tb/pfe_tb.sv"
     ],
-    "inc": [],
-    "data": [],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random_selectivity",
+      "+test=vectors",
+      "+test=packets",
+      "+test=backpressure",
+      "+test=mixed +seed=1",
+      "+test=core_reset",
+      "+test=host_reset",
+      "+test=joint_reset",
+      "+test=close_resets",
+      "+test=random_resets +seed=1",
+      "+test=random_resets +seed=2 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",
@@ -63,9 +78,13 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/pfe_func.sdc"
+      "constraints/clocks.sdc",
+      "constraints/test.sdc",
+      "constraints/page_port.sdc",
+      "constraints/host_port.sdc",
+      "constraints/crossings.sdc"
     ]
   },
   "goal": {

@@ -80,11 +80,11 @@ reach the host.
 Predicate program
 ~~~~~~~~~~~~~~~~~
 
-One program applies to every record. It holds ``TERMS`` terms (8 in this
+One program applies to every record. It holds ``TERMS`` terms (11 in this
 revision) and four product masks. The header carries nothing but the type.
 Payload beat j holds slots 3j, 3j + 1 and 3j + 2, slot s of the beat in bits
 [80s+79:80s], with bits [255:240] reserved. The program needs
-``P = ceil((TERMS + 1) / 3)`` payload beats, three at ``TERMS`` = 8. Slot n below
+``P = ceil((TERMS + 1) / 3)`` payload beats, four at ``TERMS`` = 11. Slot n below
 ``TERMS`` is term n, slot ``TERMS`` holds the product masks, and later slots are
 ignored.
 
@@ -249,8 +249,10 @@ Core reset alone
   not yet its last beat), the page source is expected to finish it. The beats
   of that packet, through the one with ``page_tlast``, are accepted and
   discarded after the reset, and the next beat is taken as a header.
-- Rows already in the host FIFO are kept. The host port sends nothing while
-  the core is in reset and resumes with those rows after it.
+- Rows already in the host FIFO are kept. The host port starts no new beat
+  while the core is in reset and resumes with those rows after it. A beat
+  already presented on ``host_tdata`` when the core reset is asserted stays
+  valid until it is taken, as AXI4-Stream requires.
 - If the last row written into the FIFO before the reset was not a trailer or
   reply, the first row written after it is an abort trailer, so the
   interrupted page ends with the abort flag set.

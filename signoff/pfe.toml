@@ -1,6 +1,14 @@
 include = "signoff/pfe.limits.toml"
 design = "design.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/clocks.sdc", "constraints/test.sdc", "constraints/page_port.sdc", "constraints/host_port.sdc", "constraints/crossings.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/clocks.sdc", "constraints/test.sdc", "constraints/page_port.sdc", "constraints/host_port.sdc", "constraints/crossings.sdc"]
+
 [files]
 synth = "build/pfe/1_synth.v"
 odb = "build/pfe/6_final.odb"
@@ -13,3 +21,36 @@ model = ["models/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched by placement, so the scan ports are wired only in the layout"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_host_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through its own two-flop synchronizer and used synchronously after it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_host_n"]
+modes = ["scan_shift"]
+reason = "the tester holds both resets released while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.core_busy", "u_fifo.flush_done", "u_fifo.flush_request"]
+reason = "flush handshake that carries each side's reset state to the other"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.last_flags"]
+reason = "last-flag column, read only at rows that the synchronized write pointer shows as written"

@@ -1,0 +1,107 @@
+# PLATFORM
+set design_top pfe
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/pfe"}]
+set threads 8
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_names {fakeram7_256x32 fakeregfile_128x64}
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macro_names {
+  lappend macro_lefs $platform_dir/lef/$macro.lef
+  lappend macro_libs $lib_dir/$macro.lib
+}
+
+# Cell libraries by threshold and corner. LVT comes first and gives the flops
+# and clock cells; SLVT is there for the resizer, within the 25% share.
+set vt_list {L SL}
+proc corner_libs {corner} {
+  global lib_dir vt_list
+  set libs {}
+  foreach vt $vt_list {
+    set tag ${vt}VT
+    lappend libs \
+      $lib_dir/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${tag}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${tag}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${tag}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+  }
+  return $libs
+}
+set slow_libs [corner_libs SS]
+set fast_libs [corner_libs FF]
+
+# Small cells that crowd the pins, the Q-output flop without a scan twin, and
+# cells that only the RTL wrappers may instantiate.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* FAx1_ASAP7*}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set buffer_cell BUFx2_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# SYNTHESIS
+set terms 11
+if {[info exists ::env(TERMS)] && $::env(TERMS) ne ""} { set terms $::env(TERMS) }
+set synth_period_ps 889
+set synth_libs [lrange [corner_libs SS] 0 4]
+set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+
+# SCAN
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_enable_port scan_en
+set scan_chains_core 15
+set scan_chains_host 1
+
+# FLOORPLAN
+set utilization 0.46
+set aspect 1.6
+set die_margin 2.16
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set stack_height_min 119.76
+set macro_y_grid 2.16 ;# common multiple of the 0.27 um rows and 0.048 um M4 tracks
+set stack_channel 7.02
+set east_strip_min 16.2
+set macro_halo 0.54
+set mouth_blockage 1.62
+set mouth_blockage_density 0
+set pin_layer_data M4
+set pin_layer_control M6
+set m7_pitch 0.064
+set m7_offset 0.016
+set m7_band_period 14.4
+set m7_reserved_share [expr {1.0 / 3.0}]
+set tap_distance 25
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# POWER GRID
+set supply_pin_layer M9
+
+# PLACEMENT
+set place_density 0.62
+set spare_cells {INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set spare_sets 24
+
+# CONSTRAINTS
+set sdc_files {
+  constraints/clocks.sdc
+  constraints/test.sdc
+  constraints/page_port.sdc
+  constraints/host_port.sdc
+  constraints/crossings.sdc
+}
