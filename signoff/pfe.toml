@@ -54,3 +54,38 @@ reason = "flush handshake that carries each side's reset state to the other"
 scheme = "qualified"
 from = ["u_fifo.last_flags"]
 reason = "last-flag column, read only at rows that the synchronized write pointer shows as written"
+
+# PORTS OUTSIDE THE LOCKED BUDGETS
+# The specification budgets the page and host ports in functional mode. The
+# scan ports, clocks and resets, and every port in scan shift, take the same
+# driver and loads, and the budget of the edge they sit on.
+[[timing.port]]
+name = "page_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "host_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx2_ASAP7_75t_L"
