@@ -1,0 +1,1025 @@
+  // RESETS
+
+  int unsigned core_resets = 0;
+  int unsigned host_resets = 0;
+  int unsigned core_resets_in_handshake = 0;
+  int unsigned host_resets_in_handshake = 0;
+
+  // Two resets count as joint when held together for PAIR_CYCLES host cycles,
+  // and as lone ones when PAIR_CYCLES host cycles part them. Anything between is close.
+  function automatic int pair_class(realtime gap, realtime second_hold);
+    realtime overlap;
+    overlap = gap < 0 ? (-gap < second_hold ? -gap : second_hold) : 0;
+    if (overlap >= PAIR_CYCLES * host_period - 0.0005)
+      return RESET_JOINT;
+    if (gap >= PAIR_CYCLES * host_period - 0.0005)
+      return RESET_ALONE;
+    return RESET_CLOSE;
+  endfunction
+
+  function automatic void assert_core_reset(int kind);
+    core_resets++;
+    if (page_tvalid === 1'b1 && page_tready === 1'b1)
+      core_resets_in_handshake++;
+    rst_core_n = 1'b0;
+    if (stimulus.source_open && kind == RESET_JOINT)
+      stimulus.abandon_packet();
+    // Either outcome of close resets then drops the rest: as a discarded
+    // remainder, or as a packet of unknown type 0.
+    if (stimulus.source_open && kind == RESET_CLOSE && stimulus.source_q.size() > 0)
+      stimulus.source_q[0].data[7:0] = 8'h00;
+    reference.model_core_reset(kind == RESET_JOINT, kind == RESET_CLOSE);
+    reference.scoreboard_core_reset(kind);
+    if (kind == RESET_JOINT && !rst_host_n)
+      reference.scoreboard_joint();
+  endfunction
+
+  function automatic void assert_host_reset(int kind);
+    host_resets++;
+    if (host_tvalid === 1'b1 && host_tready === 1'b1)
+      host_resets_in_handshake++;
+    rst_host_n = 1'b0;
+    reference.scoreboard_host_reset(kind);
+    if (kind == RESET_JOINT && !rst_core_n)
+      reference.scoreboard_joint();
+  endfunction
+
+  // A reset that lands on an edge of its own clock races that edge in a
+  // zero-delay simulation, so it is moved 2 ps later.
+  function automatic bit on_edge(bit core);
+    realtime since;
+    realtime period;
+    period = core ? core_period : host_period;
+    since = $realtime - (core ? core_high : host_phase + host_high);
+    since = since - period * $floor(since / period);
+    return since < 0.0015 || period - since < 0.0015;
+  endfunction
+
+  task automatic core_reset_pulse(int kind, int cycles, real fraction);
+    @(posedge clk_core);
+    #(fraction * core_period);
+    assert_core_reset(kind);
+    repeat (cycles) @(posedge clk_core);
+    #(fraction * core_period);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic host_reset_pulse(int kind, int cycles, real fraction);
+    @(posedge clk_host);
+    #(fraction * host_period);
+    assert_host_reset(kind);
+    repeat (cycles) @(posedge clk_host);
+    #(fraction * host_period);
+    rst_host_n = 1'b1;
+  endtask
+
+  // The first reset starts at a fraction of its clock's cycle and is held for
+  // first_hold. The second starts gap after the first ends, or before it when gap is negative.
+  task automatic reset_pair(bit core_first, realtime first_hold, realtime gap, realtime second_hold,
+                            real fraction, output int kind);
+    kind = pair_class(gap, second_hold);
+    if (core_first) begin
+      @(posedge clk_core);
+      #(fraction * core_period);
+      assert_core_reset(kind);
+    end else begin
+      @(posedge clk_host);
+      #(fraction * host_period);
+      assert_host_reset(kind);
+    end
+    fork
+      begin
+        #(first_hold);
+        if (core_first)
+          rst_core_n = 1'b1;
+        else
+          rst_host_n = 1'b1;
+      end
+      begin
+        #(first_hold + gap);
+        while (on_edge(!core_first))
+          #0.002;
+        if (core_first)
+          assert_host_reset(kind);
+        else
+          assert_core_reset(kind);
+        #(second_hold);
+        if (core_first)
+          rst_host_n = 1'b1;
+        else
+          rst_core_n = 1'b1;
+      end
+    join
+    if (kind == RESET_CLOSE)
+      reference.scoreboard_close_end();
+  endtask
+
+  // WAITING
+
+  task automatic drain(string label);
+    int unsigned waited;
+    waited = 0;
+    while ((stimulus.source_q.size() != 0 || reference.rows_owed() != 0) && waited < 200_000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= 200_000)
+      fail($sformatf("%s: %0d page beats not accepted, %0d host beats missing", label,
+                     stimulus.source_q.size(), reference.rows_owed()));
+    repeat (48) @(posedge clk_host);
+    if (reference.settle() != 0)
+      fail($sformatf("%s: host beats missing or no host beat after close resets", label));
+  endtask
+
+  task automatic wait_resume(string label);
+    int cycles;
+    cycles = 0;
+    while (!(page_tready === 1'b1) && cycles < RESUME_CYCLES) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (cycles >= RESUME_CYCLES)
+      fail($sformatf("%s: page_tready still low %0d core cycles after the reset", label, RESUME_CYCLES));
+  endtask
+
+  task automatic report(string label, int unsigned rows_before, int unsigned errors_before);
+    $display("scenario %-40s %6d host beats  %s", label, reference.rows_observed - rows_before,
+             reference.errors == errors_before ? "ok" : $sformatf("%0d errors", reference.errors - errors_before));
+  endtask
+
+  task automatic power_up();
+    // Both resets from time zero; nothing is judged before they have acted.
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+    repeat (4) @(posedge clk_host);
+    checks_on = 1'b1;
+    repeat (PAIR_CYCLES + 8) @(posedge clk_host);
+    rst_core_n = 1'b1;
+    #(0.3 * host_period);
+    rst_host_n = 1'b1;
+    wait_resume("power-up");
+  endtask
+
+  task automatic wait_source_empty();
+    while (stimulus.source_q.size() != 0)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_host_beats(int unsigned count);
+    int unsigned target;
+    int          cycles;
+    target = reference.rows_observed + count;
+    cycles = 0;
+    while (reference.rows_observed < target && cycles < 100_000) begin
+      @(posedge clk_host);
+      cycles++;
+    end
+  endtask
+
+  task automatic wait_page_blocked(int cycles, string label);
+    int low;
+    int waited;
+    low = 0;
+    waited = 0;
+    while (low < cycles && waited < 50_000) begin
+      @(posedge clk_core);
+      waited++;
+      low = page_tready === 1'b1 ? 0 : low + 1;
+    end
+    if (low < cycles)
+      fail($sformatf("%s: page_tready never stayed low with the host stopped", label));
+  endtask
+
+  // WORKLOAD
+
+  task automatic print_rate(string name);
+    longint cycles;
+    real    rate;
+    cycles = measured_last - measured_first + 1;
+    rate = cycles > 0 ? 1000.0 * real'(measured_beats) / real'(cycles) : 0.0;
+    $display("FIGURE %s %0.1f", name, rate);
+    $display("%s: %0d beats accepted in %0d core cycles", name, measured_beats, cycles);
+    if (name == "page_beats_per_kcycle" && measured_beats != cycles)
+      fail($sformatf("page port held off %0d cycles under the throughput condition", cycles - measured_beats));
+  endtask
+
+  task automatic test_workload();
+    int          beats;
+    int          pick;
+    int unsigned rows_before;
+    int unsigned errors_before;
+    beats = 12000;
+    void'($value$plusargs("beats=%d", beats));
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+
+    stimulus.push_all_dictionaries();
+    stimulus.gate_column = below(8);
+    stimulus.plan_program = stimulus.random_program(1'b1, stimulus.gate_column);
+    stimulus.push_program(stimulus.plan_program, PROGRAM_BEATS);
+    stimulus.push_status(0);
+    drain("workload setup");
+
+    stimulus.measuring = 1'b1;
+    stimulus.plan_start(beats);
+    while (stimulus.plan_index < beats) begin
+      pick = below(1000);
+      if (pick < 15 && stimulus.reply_fits()) begin
+        stimulus.plan_reply();
+        stimulus.push_status(0);
+      end else if (pick < 22) begin
+        stimulus.gate_column = below(8);
+        stimulus.push_program(stimulus.random_program(1'b1, stimulus.gate_column), PROGRAM_BEATS);
+      end else
+        stimulus.push_page(stimulus.random_schema(), 1 + below(24), QUALIFY_WINDOW, 0);
+    end
+    stimulus.planning = 1'b0;
+    stimulus.measuring = 1'b0;
+    stimulus.push_status(0);
+    drain("workload");
+    print_rate("page_beats_per_kcycle");
+    report("workload", rows_before, errors_before);
+  endtask
+
+  task automatic test_random_selectivity();
+    int          beats;
+    int unsigned rows_before;
+    int unsigned errors_before;
+    beats = 8000;
+    void'($value$plusargs("beats=%d", beats));
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+
+    stimulus.push_all_dictionaries();
+    stimulus.gate_column = below(8);
+    stimulus.push_program(stimulus.rate_program(stimulus.gate_column), PROGRAM_BEATS);
+    stimulus.push_status(0);
+    drain("random selectivity setup");
+
+    stimulus.measuring = 1'b1;
+    while (stimulus.source_q.size() < beats)
+      stimulus.push_page(stimulus.stride_schema(8'd0, random32()), 32, QUALIFY_RATE, 20);
+    stimulus.measuring = 1'b0;
+    stimulus.push_status(0);
+    drain("random selectivity");
+    print_rate("random_beats_per_kcycle");
+    report("independent 20% selectivity", rows_before, errors_before);
+  endtask
+
+  // VECTORS FROM THE PYTHON MODEL
+
+  task automatic test_vectors();
+    int inputs;
+    int unsigned rows_before;
+    int unsigned errors_before;
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    $readmemh("tests/cases/vectors_in.hex", vector_in);
+    $readmemh("tests/cases/vectors_out.hex", vector_out);
+    inputs = 0;
+    while (inputs < VECTOR_ROWS && !vector_in[inputs][259])
+      inputs++;
+    vector_count = 0;
+    while (vector_count < VECTOR_ROWS && !vector_out[vector_count][259])
+      vector_count++;
+    if (inputs == 0 || inputs == VECTOR_ROWS || vector_count == VECTOR_ROWS)
+      fail("tests/cases vectors missing or without an end mark");
+    vectors_on = 1'b1;
+    reference.check_vectors = 1'b1;
+
+    source_idle_percent = 15;
+    sink_ready_percent = 70;
+    for (int i = 0; i < inputs; i++)
+      stimulus.push(vector_in[i][255:0], vector_in[i][256]);
+    drain("vectors");
+    if (vector_observed != vector_count || vector_emitted != vector_count)
+      fail($sformatf("vectors: %0d host beats in the file, %0d from the bench model, %0d from the design",
+                     vector_count, vector_emitted, vector_observed));
+    $display("vectors: %0d page beats, %0d host beats checked against tests/cases", inputs, vector_observed);
+    report("Python model vectors", rows_before, errors_before);
+  endtask
+
+  // PACKET TYPES AND MALFORMED CASES
+
+  task automatic test_packets();
+    int unsigned rows_before;
+    int unsigned errors_before;
+    program_t    predicate;
+    bit [255:0]  data;
+
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    stimulus.push_status(0);
+    drain("power-up status");
+    report("status after power-up", rows_before, errors_before);
+
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    stimulus.push_all_dictionaries();
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    stimulus.push_status(0);
+    for (int code = 0; code < 3; code++)
+      for (int k = 0; k < 4; k++)
+        stimulus.push_page(stimulus.stride_schema(8'(code), random32()), 1 + below(6), QUALIFY_ANY, 0);
+    stimulus.push_status(0);
+    drain("strides");
+    report("strides 8, 16 and 32", rows_before, errors_before);
+
+    // Pages of other schemas and strides follow at once, so the records of
+    // one are still queued when the header of the next is taken.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    stimulus.push_page(stimulus.fixed_schema(8'd0, 8'hFF, 64'h0706_0504_0302_0100), 6, QUALIFY_ANY, 0);
+    stimulus.push_page(stimulus.fixed_schema(8'd1, 8'hFC, 64'h030F_0E0D_0C08_0400), 4, QUALIFY_ANY, 0);
+    stimulus.push_page(stimulus.fixed_schema(8'd2, 8'h00, 64'h1C18_1410_0C08_0400), 3, QUALIFY_ANY, 0);
+    stimulus.push_page(stimulus.fixed_schema(8'd0, 8'h0F, 64'h0001_0203_0405_0607), 5, QUALIFY_ANY, 0);
+    stimulus.push_page(stimulus.fixed_schema(8'd1, 8'hAA, 64'h2B1A_F009_8877_6655), 4, QUALIFY_ANY, 0);
+    stimulus.push_page(stimulus.fixed_schema(8'd0, 8'h00, 64'hFFEE_DDCC_BBAA_9988), 3, QUALIFY_ANY, 0);
+    stimulus.push_status(0);
+    drain("back-to-back schemas");
+    report("back-to-back schemas and strides", rows_before, errors_before);
+
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int i = 0; i < 6; i++) begin
+      stimulus.push_program(stimulus.random_program(1'b0, 0), PROGRAM_BEATS);
+      for (int k = 0; k < 3; k++)
+        stimulus.push_page(stimulus.random_schema(), 1 + below(8), QUALIFY_ANY, 0);
+      stimulus.push_status(0);
+    end
+    drain("random programs");
+    report("random programs", rows_before, errors_before);
+
+    // Bounds of range and masked-equality terms, raw and coded.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    predicate = stimulus.accept_all_program();
+    predicate.slots[0] = pfe_reference::term_slot(32'd100, 32'd200, 3'd2, 1'b0, 1'b0, 1'b0);
+    predicate.slots[1] = pfe_reference::term_slot(32'h50, 32'hF0, 3'd2, 1'b1, 1'b0, 1'b1);
+    predicate.slots[2] = pfe_reference::term_slot(32'd150, 32'd150, 3'd2, 1'b0, 1'b1, 1'b0);
+    predicate.slots[3] = pfe_reference::term_slot(32'd201, 32'd100, 3'd2, 1'b0, 1'b0, 1'b0);
+    predicate.slots[4] = pfe_reference::term_slot(32'h8000_0000, 32'hFFFF_FFFE, 3'd2, 1'b0, 1'b0, 1'b1);
+    predicate.slots[5] = pfe_reference::term_slot(32'h10, 32'h20, 3'd1, 1'b0, 1'b0, 1'b0);
+    predicate.masks[0] = 8'b0000_0001;
+    predicate.masks[1] = 8'b0000_0110;
+    predicate.masks[2] = 8'b0000_1000;
+    predicate.masks[3] = 8'b0011_0000;
+    stimulus.push_program(predicate, PROGRAM_BEATS);
+    stimulus.push_page_header(stimulus.fixed_schema(8'd2, 8'h02, 64'h1C18_1410_0C08_0100), 1'b0);
+    begin
+      bit [31:0] values[20];
+      values = '{99, 100, 101, 149, 150, 151, 199, 200, 201, 'h50, 'h5A, 'h150, 'hFFFF_FFFF, 0,
+                 'h8000_0000, 'h7FFF_FFFF, 'hFFFF_FFFE, 'h8000_0001, 'h10, 'h21};
+      for (int i = 0; i < 20; i++) begin
+        data = random256();
+        data[64 +: 32] = values[i];
+        data[8 +: 8] = 8'(values[i]);
+        stimulus.push(data, i == 19);
+      end
+    end
+    stimulus.push_status(0);
+    drain("term bounds");
+    report("term bounds, negate, signed bit", rows_before, errors_before);
+
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    predicate = stimulus.accept_all_program();
+    predicate.masks = '0;
+    stimulus.push_program(predicate, PROGRAM_BEATS);
+    stimulus.push_page(stimulus.random_schema(), 3, QUALIFY_ANY, 0);
+    stimulus.push_program(stimulus.reject_all_program(), PROGRAM_BEATS);
+    stimulus.push_page(stimulus.random_schema(), 2, QUALIFY_ANY, 0);
+    stimulus.push_status(0);
+    drain("no qualifying record");
+    report("pages with no qualifying record", rows_before, errors_before);
+
+    // Each malformed case, with a status read after it.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    stimulus.push_page(stimulus.stride_schema(8'd3, 8'h00), 2, QUALIFY_ANY, 0);
+    stimulus.push_status(0);
+    stimulus.push_page(stimulus.stride_schema(8'hFF, 8'h0F), 1, QUALIFY_ANY, 0);
+    stimulus.push_status(0);
+    stimulus.push_page(stimulus.stride_schema(8'd0, 8'h00), 0, QUALIFY_ANY, 0);
+    stimulus.push_status(0);
+    stimulus.push_page(stimulus.stride_schema(8'd3, 8'h00), 0, QUALIFY_ANY, 0);
+    stimulus.push_status(0);
+    stimulus.push_unknown(8'h00, 0);
+    stimulus.push_status(0);
+    stimulus.push_unknown(8'h05, 2);
+    stimulus.push_unknown(8'hFF, 1);
+    stimulus.push_unknown(8'h81, 3);
+    stimulus.push_status(0);
+    stimulus.push_status(1);
+    stimulus.push_status(3);
+    stimulus.push_status(0);
+    for (int beats = 0; beats <= PROGRAM_BEATS + 2; beats++) begin
+      stimulus.push_program(stimulus.accept_all_program(), beats);
+      stimulus.push_status(0);
+    end
+    stimulus.push_page(stimulus.random_schema(), 2, QUALIFY_ANY, 0);
+    stimulus.push_status(0);
+    drain("malformed packets");
+    report("every malformed case", rows_before, errors_before);
+
+    // A short program keeps the slots it does not carry, masks included.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    predicate = stimulus.accept_all_program();
+    predicate.slots[0] = pfe_reference::term_slot(32'h0, 32'h0, 3'd0, 1'b0, 1'b0, 1'b0);
+    stimulus.push_program(predicate, PROGRAM_BEATS);
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS - 1);
+    stimulus.push_page(stimulus.fixed_schema(8'd0, 8'h00, 64'h0400_0400_0400_0400), 2, QUALIFY_ANY, 0);
+    predicate = stimulus.reject_all_program();
+    stimulus.push_program(predicate, PROGRAM_BEATS + 2);
+    stimulus.push_page(stimulus.random_schema(), 2, QUALIFY_ANY, 0);
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    stimulus.push_status(0);
+    drain("short and long programs");
+    report("short and long programs", rows_before, errors_before);
+
+    // A second load over the first, with words that have zero bits.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    stimulus.load_words.delete();
+    for (int i = 0; i < 256; i++)
+      stimulus.load_words.push_back(32'hFFFF_FFFF);
+    stimulus.push_dictionary(3'd5, 8'd0);
+    stimulus.load_words.delete();
+    for (int i = 0; i < 256; i++)
+      stimulus.load_words.push_back(random32() & random32() & ~(32'h1 << (i % 32)));
+    stimulus.push_dictionary(3'd5, 8'd0);
+    stimulus.push_readback(3'd5);
+    stimulus.push_random_dictionary(3'd5, 8'd250, 2);
+    stimulus.push_random_dictionary(3'd2, 8'd7, 33);
+    stimulus.push_random_dictionary(3'd6, 8'd10, 0);
+    stimulus.push_readback(3'd5);
+    stimulus.push_readback(3'd2);
+    stimulus.push_status(0);
+    drain("dictionary reloads");
+    report("dictionary reload, wrap, later write", rows_before, errors_before);
+
+    // Loads and programs in port order against records in flight.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    stimulus.push_readback(3'd4);
+    stimulus.push_random_dictionary(3'd4, 8'd0, 32);
+    stimulus.push_readback(3'd4);
+    stimulus.push_readback(3'd4);
+    stimulus.push_random_dictionary(3'd4, 8'd128, 4);
+    stimulus.push_page(stimulus.stride_schema(8'd0, 8'hFF), 8, QUALIFY_ANY, 0);
+    stimulus.push_program(stimulus.reject_all_program(), PROGRAM_BEATS);
+    stimulus.push_page(stimulus.stride_schema(8'd0, 8'hFF), 8, QUALIFY_ANY, 0);
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    stimulus.push_page(stimulus.stride_schema(8'd1, 8'h0F), 8, QUALIFY_ANY, 0);
+    stimulus.push_status(0);
+    stimulus.push_page(stimulus.stride_schema(8'd0, 8'hF0), 8, QUALIFY_ANY, 0);
+    stimulus.push_status(0);
+    stimulus.push_status(0);
+    drain("port order");
+    report("port order of loads, programs, status", rows_before, errors_before);
+
+    // Every term slot on every column, alone in its product: a range whose
+    // bounds sit just around the data, then a one-bit masked equality.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int t = 0; t < TERMS; t++)
+      for (int c = 0; c < 8; c++)
+        for (int masked = 0; masked < 2; masked++) begin
+          bit [31:0] high;
+          bit [31:0] low;
+          bit [31:0] value;
+          int        width;
+          predicate = stimulus.random_program(1'b0, 0);
+          width = below(32);
+          high = random32();
+          low = high - (random32() >> (31 - width));
+          if (masked)
+            predicate.slots[t] = pfe_reference::term_slot(random32(), 32'h1 << ((t * 8 + c * 5 + width) % 32),
+                                                          3'(c), 1'b1, 1'(random32()), 1'b0);
+          else
+            predicate.slots[t] = pfe_reference::term_slot(low, high, 3'(c), 1'b0, chance(20), 1'(random32()));
+          predicate.masks = '0;
+          predicate.masks[below(4)] = TERMS'(1) << t;
+          stimulus.push_program(predicate, PROGRAM_BEATS);
+          stimulus.push_page_header(stimulus.fixed_schema(8'd0, 8'h00, {8{8'(4 * (c % 2))}}), 1'b0);
+          for (int b = 0; b < 8; b++) begin
+            data = random256();
+            for (int r = 0; r < 4; r++) begin
+              width = below(32);
+              value = chance(50) ? high + (random32() >> (31 - width)) : low - (random32() >> (31 - width));
+              data[64 * r + 32 * (c % 2) +: 32] = masked ? random32() : value;
+            end
+            stimulus.push(data, b == 7);
+          end
+        end
+    stimulus.push_status(0);
+    drain("term sweep");
+    report("each term slot on each column", rows_before, errors_before);
+
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int i = 0; i < 150; i++)
+      stimulus.push_random_packet(8);
+    stimulus.push_status(0);
+    drain("random packets");
+    report("random packet mix", rows_before, errors_before);
+  endtask
+
+  // BACK-PRESSURE
+
+  task automatic test_backpressure();
+    int unsigned rows_before;
+    int unsigned errors_before;
+
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    stimulus.push_all_dictionaries();
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    sink_ready_percent = 50;
+    source_idle_percent = 30;
+    for (int i = 0; i < 120; i++)
+      stimulus.push_random_packet(5);
+    stimulus.push_status(0);
+    drain("random host_tready");
+    report("random host_tready and page gaps", rows_before, errors_before);
+
+    // Long stops fill the FIFO and the queue, and the page port must stop.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    sink_ready_percent = 100;
+    source_idle_percent = 0;
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    for (int i = 0; i < 24; i++)
+      stimulus.push_page(stimulus.stride_schema(8'd0, random32()), 16, QUALIFY_ANY, 0);
+    stimulus.push_status(0);
+    for (int stop = 0; stop < 4; stop++) begin
+      wait_host_beats(20 + below(100));
+      sink_stopped = 1'b1;
+      wait_page_blocked(300, "long stop");
+      repeat (200 + below(1000)) @(posedge clk_host);
+      sink_stopped = 1'b0;
+    end
+    drain("long stops");
+    report("long stops, FIFO full, pointer wrap", rows_before, errors_before);
+
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int i = 0; i < 8; i++) begin
+      sink_ready_percent = 5 + below(95);
+      source_idle_percent = below(60);
+      stimulus.push_random_dictionary(3'(below(8)), 8'(random32()), 1 + below(8));
+      for (int k = 0; k < 10; k++)
+        stimulus.push_page(stimulus.random_schema(), 1 + below(12), QUALIFY_ANY, 0);
+      stimulus.push_status(0);
+      drain("stop and go");
+    end
+    report("stop and go with dictionary loads", rows_before, errors_before);
+    sink_ready_percent = 100;
+    source_idle_percent = 0;
+  endtask
+
+  task automatic test_mixed();
+    int unsigned rows_before;
+    int unsigned errors_before;
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    stimulus.push_all_dictionaries();
+    for (int round = 0; round < 12; round++) begin
+      sink_ready_percent = chance(30) ? 100 : 20 + below(80);
+      source_idle_percent = chance(30) ? 0 : below(50);
+      for (int i = 0; i < 60; i++)
+        stimulus.push_random_packet(10);
+      stimulus.push_status(0);
+      drain("mixed");
+    end
+    report("mixed random packets", rows_before, errors_before);
+  endtask
+
+  // CORE RESET ALONE
+
+  task automatic test_core_reset();
+    int unsigned rows_before;
+    int unsigned errors_before;
+    real         fractions[4];
+    bit [31:0]   old_words[256];
+    bit [31:0]   new_words[256];
+    int          written;
+    int          first_old;
+    bit          ordered;
+
+    fractions = '{0.1, 0.35, 0.6, 0.85};
+    stimulus.push_all_dictionaries();
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    stimulus.push_status(0);
+    drain("core reset setup");
+
+    // During handshakes in steady traffic, with pages left open.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int i = 0; i < 6; i++) begin
+      stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+      for (int k = 0; k < 6; k++)
+        stimulus.push_page(stimulus.random_schema(), 4 + below(12), QUALIFY_ANY, 0);
+      repeat (20 + below(60)) @(posedge clk_core);
+      core_reset_pulse(RESET_ALONE, RESET_CYCLES, 0.02 + 0.19 * i);
+      wait_resume("core reset in traffic");
+      stimulus.push_status(0);
+      drain("core reset in traffic");
+    end
+    report("core reset in traffic and mid-packet", rows_before, errors_before);
+
+    // A page left open is finished by the source and discarded, and the masks
+    // are clear until the next program.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    stimulus.push_page(stimulus.stride_schema(8'd0, 8'h00), 30, QUALIFY_ANY, 0);
+    stimulus.push_page(stimulus.stride_schema(8'd1, 8'h00), 4, QUALIFY_ANY, 0);
+    while (stimulus.source_q.size() > 20)
+      @(posedge clk_core);
+    core_reset_pulse(RESET_ALONE, RESET_CYCLES, 0.5);
+    stimulus.push_status(0);
+    stimulus.push_page(stimulus.stride_schema(8'd0, 8'h00), 3, QUALIFY_ANY, 0);
+    stimulus.push_status(0);
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    stimulus.push_page(stimulus.stride_schema(8'd0, 8'h00), 3, QUALIFY_ANY, 0);
+    stimulus.push_status(0);
+    drain("open page");
+    report("open page discarded, masks cleared", rows_before, errors_before);
+
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    stimulus.push_status(6);
+    while (stimulus.source_q.size() > 3)
+      @(posedge clk_core);
+    core_reset_pulse(RESET_ALONE, RESET_CYCLES, 0.3);
+    stimulus.push_unknown(8'h07, 5);
+    while (stimulus.source_q.size() > 2)
+      @(posedge clk_core);
+    core_reset_pulse(RESET_ALONE, RESET_CYCLES, 0.7);
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    stimulus.push_status(0);
+    drain("open status and unknown packets");
+    report("open status read and unknown packet", rows_before, errors_before);
+
+    // Each cycle of a record's way from the page port to the host port.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int k = 0; k < 24; k++)
+      for (int f = 0; f < 4; f++) begin
+        stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+        stimulus.push_page(stimulus.stride_schema(8'd0, random32()), 1, QUALIFY_ANY, 0);
+        wait_source_empty();
+        repeat (k) @(posedge clk_core);
+        #(fractions[f] * core_period);
+        assert_core_reset(RESET_ALONE);
+        stimulus.push_status(0);
+        repeat (RESET_CYCLES) @(posedge clk_core);
+        #(fractions[f] * core_period);
+        rst_core_n = 1'b1;
+        drain("core reset sweep");
+      end
+    report("core reset in each cycle of a transfer", rows_before, errors_before);
+
+    // The host stopped: rows stay in the FIFO and go after the reset.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int i = 0; i < 3; i++) begin
+      stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+      sink_stopped = 1'b1;
+      for (int k = 0; k < 3; k++)
+        stimulus.push_page(stimulus.stride_schema(8'd0, random32()), 4, QUALIFY_ANY, 0);
+      wait_source_empty();
+      repeat (i * 8) @(posedge clk_core);
+      fork
+        core_reset_pulse(RESET_ALONE, RESET_CYCLES + 8, 0.4);
+        begin
+          repeat (12) @(posedge clk_host);
+          sink_stopped = 1'b0;
+        end
+      join
+      stimulus.push_status(0);
+      drain("core reset with rows in the FIFO");
+    end
+    report("core reset with rows in the FIFO", rows_before, errors_before);
+
+    // A load cut by the reset keeps a prefix of its words.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    stimulus.load_words.delete();
+    for (int a = 0; a < 256; a++) begin
+      old_words[a] = random32();
+      new_words[a] = old_words[a] ^ (random32() | 32'h1);
+      stimulus.load_words.push_back(old_words[a]);
+    end
+    stimulus.push_dictionary(3'd6, 8'd0);
+    stimulus.push_readback(3'd6);
+    drain("load before the cut");
+    stimulus.load_words.delete();
+    for (int a = 0; a < 256; a++)
+      stimulus.load_words.push_back(new_words[a]);
+    stimulus.push_dictionary(3'd6, 8'd0);
+    while (stimulus.source_q.size() > 32)
+      @(posedge clk_core);
+    repeat (40 + below(80)) @(posedge clk_core);
+    core_reset_pulse(RESET_ALONE, RESET_CYCLES, 0.5);
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    stimulus.push_readback(3'd6);
+    stimulus.push_status(0);
+    drain("load cut by a core reset");
+    written = 0;
+    first_old = -1;
+    ordered = 1'b1;
+    for (int a = 0; a < 256; a++) begin
+      if (reference.dictionary_uncertain[6][a] || reference.dictionary_unknown[6][a])
+        fail($sformatf("dictionary word %0d not read back after the cut load", a));
+      else if (reference.dictionary_word[6][a] == new_words[a]) begin
+        written++;
+        if (first_old >= 0)
+          ordered = 1'b0;
+      end else if (first_old < 0)
+        first_old = a;
+    end
+    if (!ordered)
+      fail("words of the cut load were written out of order");
+    $display("cut dictionary load: %0d of 256 words written before the core reset", written);
+    report("core reset against a dictionary load", rows_before, errors_before);
+  endtask
+
+  // HOST RESET ALONE
+
+  task automatic test_host_reset();
+    int unsigned rows_before;
+    int unsigned errors_before;
+    real         fractions[4];
+
+    fractions = '{0.1, 0.35, 0.6, 0.85};
+    stimulus.push_all_dictionaries();
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    stimulus.push_status(0);
+    drain("host reset setup");
+
+    // During handshakes, mostly in the middle of a host packet.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int i = 0; i < 6; i++) begin
+      for (int k = 0; k < 5; k++)
+        stimulus.push_page(stimulus.random_schema(), 4 + below(12), QUALIFY_ANY, 0);
+      wait_host_beats(10 + below(40));
+      host_reset_pulse(RESET_ALONE, RESET_CYCLES, 0.02 + 0.19 * i);
+      stimulus.push_status(0);
+      drain("host reset in traffic");
+    end
+    report("host reset in traffic and mid-packet", rows_before, errors_before);
+
+    // Each cycle of a transfer, from the page beat to the last host beat.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int k = 0; k < 24; k++)
+      for (int f = 0; f < 4; f++) begin
+        stimulus.push_page(stimulus.stride_schema(8'd0, random32()), 1, QUALIFY_ANY, 0);
+        wait_source_empty();
+        repeat (k) @(posedge clk_host);
+        #(fractions[f] * host_period);
+        assert_host_reset(RESET_ALONE);
+        repeat (RESET_CYCLES) @(posedge clk_host);
+        #(fractions[f] * host_period);
+        rst_host_n = 1'b1;
+        stimulus.push_status(0);
+        drain("host reset sweep");
+      end
+    report("host reset in each cycle of a transfer", rows_before, errors_before);
+
+    // Queue and FIFO full behind a stopped host.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int i = 0; i < 2; i++) begin
+      for (int k = 0; k < 10; k++)
+        stimulus.push_page(stimulus.stride_schema(8'd0, random32()), 16, QUALIFY_ANY, 0);
+      wait_host_beats(3 + 20 * i);
+      sink_stopped = 1'b1;
+      wait_page_blocked(400, "host reset near full");
+      host_reset_pulse(RESET_ALONE, RESET_CYCLES, 0.5);
+      sink_stopped = 1'b0;
+      stimulus.push_status(0);
+      drain("host reset near full");
+    end
+    report("host reset with queue and FIFO full", rows_before, errors_before);
+
+    // Between packets nothing is discarded.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int k = 0; k < 3; k++)
+      stimulus.push_page(stimulus.stride_schema(8'd1, random32()), 6, QUALIFY_ANY, 0);
+    wait_host_beats(5);
+    stop_after_last = 1'b1;
+    wait (sink_stopped);
+    repeat (100) @(posedge clk_host);
+    host_reset_pulse(RESET_ALONE, RESET_CYCLES, 0.25);
+    sink_stopped = 1'b0;
+    stimulus.push_status(0);
+    drain("host reset between packets");
+    report("host reset between packets", rows_before, errors_before);
+  endtask
+
+  // BOTH RESETS
+
+  task automatic test_joint_reset();
+    int unsigned rows_before;
+    int unsigned errors_before;
+    int          kind;
+
+    stimulus.push_all_dictionaries();
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    stimulus.push_status(0);
+    drain("joint reset setup");
+
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 6; k++)
+        stimulus.push_page(stimulus.random_schema(), 4 + below(12), QUALIFY_ANY, 0);
+      wait_host_beats(10 + below(30));
+      reset_pair(i % 2, PAIR_CYCLES * host_period, -PAIR_CYCLES * host_period, PAIR_CYCLES * host_period,
+                 0.1 + 0.2 * i, kind);
+      if (kind != RESET_JOINT)
+        fail("joint reset scenario is not joint");
+      wait_resume("joint reset");
+      stimulus.push_status(0);
+      stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+      stimulus.push_page(stimulus.random_schema(), 3, QUALIFY_ANY, 0);
+      stimulus.push_status(0);
+      drain("joint reset in traffic");
+    end
+    report("joint reset in traffic, shortest", rows_before, errors_before);
+
+    // Skewed starts that still overlap for PAIR_CYCLES host cycles.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 4; k++)
+        stimulus.push_page(stimulus.random_schema(), 4 + below(12), QUALIFY_ANY, 0);
+      wait_host_beats(5 + below(30));
+      reset_pair(i % 2, (PAIR_CYCLES + 10) * host_period, -(PAIR_CYCLES + 2 + i) * host_period,
+                 (PAIR_CYCLES + 4) * host_period, 0.3, kind);
+      if (kind != RESET_JOINT)
+        fail("skewed joint reset scenario is not joint");
+      stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+      stimulus.push_page(stimulus.random_schema(), 3, QUALIFY_ANY, 0);
+      stimulus.push_status(0);
+      drain("skewed joint reset");
+    end
+    report("joint reset with skewed starts", rows_before, errors_before);
+
+    // The FIFO full: a joint reset empties it, so no old row may follow.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int k = 0; k < 12; k++)
+      stimulus.push_page(stimulus.stride_schema(8'd0, random32()), 16, QUALIFY_ANY, 0);
+    wait_host_beats(7);
+    sink_stopped = 1'b1;
+    wait_page_blocked(300, "joint reset near full");
+    reset_pair(1'b1, PAIR_CYCLES * host_period, -PAIR_CYCLES * host_period, PAIR_CYCLES * host_period, 0.6, kind);
+    sink_stopped = 1'b0;
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    stimulus.push_page(stimulus.random_schema(), 3, QUALIFY_ANY, 0);
+    stimulus.push_status(0);
+    drain("joint reset near full");
+    report("joint reset with the FIFO full", rows_before, errors_before);
+
+    // From an arbitrary state: junk packets, a lone reset of each kind, then both.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int i = 0; i < 3; i++) begin
+      sink_ready_percent = 30 + below(70);
+      source_idle_percent = below(30);
+      for (int k = 0; k < 20; k++) begin
+        if (chance(30))
+          stimulus.push(random256(), chance(30));
+        else
+          stimulus.push_random_packet(20);
+      end
+      repeat (50 + below(300)) @(posedge clk_core);
+      host_reset_pulse(RESET_ALONE, RESET_CYCLES, 0.01 + 0.0098 * below(100));
+      repeat (PAIR_CYCLES + 10) @(posedge clk_host);
+      core_reset_pulse(RESET_ALONE, RESET_CYCLES, 0.01 + 0.0098 * below(100));
+      repeat (PAIR_CYCLES + 10) @(posedge clk_host);
+      repeat (below(100)) @(posedge clk_core);
+      reset_pair(chance(50), (PAIR_CYCLES + 2) * host_period, -(PAIR_CYCLES + 2) * host_period,
+                 (PAIR_CYCLES + 1) * host_period, 0.01 + 0.0098 * below(100), kind);
+      stimulus.source_q.delete();
+      stimulus.source_open = 1'b0;
+      sink_ready_percent = 100;
+      source_idle_percent = 0;
+      stimulus.push_status(0);
+      stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+      stimulus.push_page(stimulus.random_schema(), 4, QUALIFY_ANY, 0);
+      stimulus.push_status(0);
+      drain("joint reset from an arbitrary state");
+    end
+    report("joint reset from an arbitrary state", rows_before, errors_before);
+  endtask
+
+  // CLOSE PAIRS OF RESETS
+
+  task automatic test_close_resets();
+    int unsigned rows_before;
+    int unsigned errors_before;
+    int          kind;
+    int          counts[3];
+    realtime     first_hold;
+    realtime     second_hold;
+
+    stimulus.push_all_dictionaries();
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    stimulus.push_status(0);
+    drain("close resets setup");
+    counts = '{0, 0, 0};
+
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int order = 0; order < 2; order++)
+      for (int gap = -(PAIR_CYCLES + 8); gap <= PAIR_CYCLES + 2; gap++) begin
+        stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+        for (int k = 0; k < 3; k++)
+          stimulus.push_page(stimulus.stride_schema(8'(below(3)), random32()), 2 + below(4), QUALIFY_ANY, 0);
+        wait_host_beats(1 + below(8));
+        first_hold = (PAIR_CYCLES + 8) * host_period;
+        second_hold = RESET_CYCLES * (order == 0 ? host_period : core_period);
+        reset_pair(order == 0, first_hold, gap * host_period + 0.001 * below(900), second_hold,
+                   0.01 + 0.0098 * below(100), kind);
+        counts[kind]++;
+        if (verbose)
+          $display("close resets: %s first, gap %0d host cycles, %s at %0.3f ns", order == 0 ? "core" : "host", gap,
+                   kind == RESET_JOINT ? "joint" : kind == RESET_ALONE ? "lone" : "close", $realtime);
+        stimulus.push_status(0);
+        stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+        stimulus.push_page(stimulus.random_schema(), 2, QUALIFY_ANY, 0);
+        stimulus.push_status(0);
+        drain("close resets");
+      end
+    $display("close resets: %0d lone, %0d joint, %0d close", counts[RESET_ALONE], counts[RESET_JOINT], counts[RESET_CLOSE]);
+    report("gaps and overlaps of the two resets", rows_before, errors_before);
+  endtask
+
+  // RANDOM RESETS IN RANDOM TRAFFIC
+
+  task automatic test_random_resets();
+    int unsigned rows_before;
+    int unsigned errors_before;
+    int          kind;
+    int          episodes;
+    int          counts[3];
+    bit          core_first;
+
+    episodes = 40;
+    void'($value$plusargs("episodes=%d", episodes));
+    counts = '{0, 0, 0};
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    stimulus.push_all_dictionaries();
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    stimulus.push_status(0);
+    drain("random resets setup");
+
+    for (int episode = 0; episode < episodes; episode++) begin
+      sink_ready_percent = chance(40) ? 100 : 10 + below(90);
+      source_idle_percent = chance(40) ? 0 : below(40);
+      stimulus.push_program(stimulus.random_program(1'b0, 0), PROGRAM_BEATS);
+      for (int k = 0; k < 4 + below(16); k++)
+        stimulus.push_random_packet(6);
+      repeat (below(400)) @(posedge clk_core);
+      core_first = chance(50);
+      case (below(4))
+        0: begin
+          core_reset_pulse(RESET_ALONE, RESET_CYCLES + below(4), 0.01 + 0.0098 * below(100));
+          counts[RESET_ALONE]++;
+        end
+        1: begin
+          host_reset_pulse(RESET_ALONE, RESET_CYCLES + below(4), 0.01 + 0.0098 * below(100));
+          counts[RESET_ALONE]++;
+        end
+        2: begin
+          reset_pair(core_first, (PAIR_CYCLES + 4 + below(8)) * host_period, -real'(PAIR_CYCLES + below(4)) * host_period,
+                     (PAIR_CYCLES + 8) * host_period, 0.01 + 0.0098 * below(100), kind);
+          counts[kind]++;
+        end
+        default: begin
+          reset_pair(core_first, (PAIR_CYCLES + 4) * host_period, (real'(below(70)) - 36.0) * host_period,
+                     RESET_CYCLES * (core_first ? host_period : core_period), 0.01 + 0.0098 * below(100), kind);
+          counts[kind]++;
+        end
+      endcase
+      if (verbose)
+        $display("random resets: episode %0d ended at %0.3f ns", episode, $realtime);
+      stimulus.push_status(0);
+      drain("random resets");
+    end
+    sink_ready_percent = 100;
+    source_idle_percent = 0;
+    $display("random resets: %0d lone, %0d joint, %0d close", counts[RESET_ALONE], counts[RESET_JOINT], counts[RESET_CLOSE]);
+    report("random resets in random traffic", rows_before, errors_before);
+  endtask
