@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading alone, working
+concrete cases through it. Each finding below was checked and the plan was
+fixed. A finding stays open until the test or run that covers it exists and
+passes. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 25 25 18 19
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - DR1
+     - high
+     - A stride-8 beat with four qualifying records reached the FIFO at edges 8 to 11, and its page's trailer at 12.
+     - Terms and products share one stage, and the FIFO is written straight from the SRAM output and bypass: the head record lands at edge 6, the trailer at 10.
+     - ``tests/run_latency.sh``, failing above 10
+     - closed: worst case 10, workload maximum 10
+   * - DR2
+     - high
+     - A core reset alone moved the write pointer from 50 to 0, so stale rows were read and two pages merged.
+     - No pointer is reset directly. The FIFO is emptied only by the flush handshake, and a core reset alone writes an abort trailer.
+     - bench runs with each reset alone in mid-packet
+     - closed: ``test=core_reset`` and ``test=host_reset`` pass
+   * - DR3
+     - high
+     - A reset 300 ps before an edge let ``page_tready`` complete a handshake whose beat the reset then cleared.
+     - ``page_tready`` and ``host_tvalid`` are gated by an asynchronously cleared port enable.
+     - bench runs asserting each reset at offsets within a cycle during a handshake
+     - closed: the same runs pass
+   * - DR4
+     - medium
+     - The kit's macro models OR writes into old contents and have the wrong ports.
+     - Own behavioural models with the Liberty pin names and overwrite on write.
+     - a second dictionary load over a first, and more than 128 FIFO rows
+     - closed: ``test=packets`` and ``test=backpressure`` pass
+   * - DR5
+     - medium
+     - The tail of a page was decoded with the next page's schema.
+     - A 10-bit tag with the coded flags travels with every record.
+     - back-to-back pages of different schemas and strides
+     - closed: ``test=packets`` passes
+   * - DR6
+     - medium
+     - The first ECO's compare needed 150 to 200 ps against 80 ps held.
+     - Qualify count registered beside the stall logic, free count decoded, 150 ps held on every stall-driven enable.
+     - placed timing of the stall-driven enables and a trial of the first ECO
+     - open: the trial misses by 149 ps, because the qualify bits now sit in the lanes (run 03)
+   * - DR7
+     - medium
+     - The IR budget counted less macro power than sign-off charges.
+     - Mesh and via stacks sized for Liberty power plus the specification's figures.
+     - sign-off ir check
+     - open: not run yet
+   * - DR8
+     - medium
+     - A macro clock pin on a shared leaf gave 71 to 80 ps of slew.
+     - Each macro clock pin on its own leaf buffer.
+     - sign-off clocks check, ``tools/clock_report.tcl``
+     - open: 38 to 42 ps in the flow after the tree; sign-off not run yet
+   * - DR9
+     - medium
+     - A forced full during a host reset corrupted the free count.
+     - No forced full. Resets cross only through synchronizers.
+     - host reset alone with the queue and FIFO near full
+     - closed: ``test=host_reset`` passes
+   * - DR10
+     - medium
+     - The host packet format contradicted itself.
+     - Headers only on the page port. A host packet is records and a trailer, or one reply.
+     - framing checks on every host packet
+     - closed: every bench run checks framing
+
+Second review
+-------------
+
+A second reading of the plan raised four more cases. Each held for the plan as
+it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 25 25 18 19
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - R2-1
+     - high
+     - A core reset ending 0.3 ns before a host reset began cleared the read pointer but not the write pointer.
+     - Pointers are never cleared by a reset. The host requests a flush, the core clears only after five cycles in reset and acknowledges, and the host copies the write pointer.
+     - a sweep of every gap and overlap between the resets
+     - closed: ``test=close_resets`` passes
+   * - R2-2
+     - high
+     - An asynchronous reset assertion into the D logic of the write strobe could corrupt a pointer that must survive the reset.
+     - Internal resets are synchronized in assertion as well as release. Only the port enable is cleared asynchronously.
+     - reset runs asserting each reset at offsets within a cycle
+     - closed in simulation; metastability itself is not simulated
+   * - R2-3
+     - medium
+     - After a core reset in mid-packet, the next page beat was decoded as a header.
+     - The source finishes the packet. An in-packet flag survives a core reset alone, and the rest of the packet is discarded.
+     - core reset in mid-packet with the source finishing the packet
+     - closed: ``test=core_reset`` passes
+   * - R2-4
+     - medium
+     - The second ECO's XOR on the comparators' bit-31 inputs had no timing reserve.
+     - 40 ps of setup slack held on every lane output register, and a trial of the second ECO on the placed base.
+     - placed timing of the lane output registers and the trial
+     - open: the term path misses by 72.5 ps and the XOR costs 37 ps (runs 01 and 03)

@@ -1,0 +1,199 @@
+Colac-PFE implementation plan
+=============================
+
+Colac-PFE is the predicate filter engine of a computational-storage SSD
+controller. One engine is fed by all sixteen flash channels. Pages arrive
+LDPC-corrected on a 256-bit page port, each record is judged against a
+predicate program, and the qualifying records leave on a 256-bit host port with
+their dictionary-coded columns expanded. The block is closed flat in ASAP7 at
+1.125 GHz and then takes two functional ECOs on its routed database. What is
+seen at the ports is specified in the interface specification, and the units,
+pipeline edges and reset handshake in the microarchitecture note.
+
+Targets
+-------
+
+========================== ==========================================================
+Item                       Target
+========================== ==========================================================
+Core clock                 1.125 GHz (889 ps), setup uncertainty 27 ps
+Host clock                 1.0 GHz, asynchronous, setup uncertainty 30 ps
+Scan shift                 100 MHz on both clocks
+Hold uncertainty           8 ps
+Corners                    setup at SS (0.63 V, 100 C) with 5% OCV; hold at SS and FF
+Page port budget           400 ps outside the block, input and output
+Host port budget           500 ps outside the block, input and output
+Outline                    rectangle at 1.6:1, starting utilization 46%
+Pins                       page port and ``clk_core`` west, host port and ``clk_host`` east
+Signal layers              M1 to M7, one third of M7 tracks left to the top
+Power layers               M8 and M9
+SLVT share                 at most 25% of cells
+Static IR drop             3% per rail, with 2.5 mW per dictionary SRAM and 3 mW per FIFO macro
+Latency                    page beat to host FIFO write in at most 10 core cycles
+Throughput                 one page beat per core cycle under the throughput condition
+Size                       about 50,000 cells and 12 SRAM macros
+========================== ==========================================================
+
+Units
+-----
+
+=========================== ============================================================
+Module                      Contents
+=========================== ============================================================
+``pfe_page_in``             two-entry skid buffer, ``page_tready`` from a flop
+``pfe_splitter``            packet decode, schema and offsets, field extraction, trailers
+``pfe_lane`` (x4)           ``TERMS`` ``pfe_term`` comparators, four products, program copy
+``pfe_compactor``           qualify count, prefix sum, tail, free count, stall
+``pfe_record_queue``        eight 266-bit entries with four write ports
+``pfe_dict_decoder``        eight ``pfe_dict_ram`` (``fakeram7_256x32``), raw bypass
+``pfe_host_fifo``           four ``pfe_fifo_ram`` (``fakeregfile_128x64``), Gray pointers, host port
+``pfe_status``              counters for the status reply
+``pfe_clock_gate``          ICG wrapper
+``pfe_sync``                two-flop synchronizer
+``pfe_reset_sync``          reset synchronizer and port enable
+=========================== ============================================================
+
+The RTL is one module per file in ``rtl/``. The kit's simulation models of the
+two macros can't be used (the SRAM model ORs each write into the old contents,
+and the register-file model has one clock), so ``models/`` holds behavioural
+models with the Liberty pin names, and every simulation uses them.
+
+Clocks and crossings
+--------------------
+
+``clk_core`` enters on the west edge and clocks everything up to the write
+side of the host FIFO. ``clk_host`` enters on the east edge and clocks the FIFO
+read side, the read pointer, the write-pointer synchronizer and the host output
+register. The only crossings are:
+
+- the FIFO macros themselves (written in ``clk_core``, read in ``clk_host``);
+- the 8-bit Gray write and read pointers, each through ``pfe_sync``;
+- the last-flag column, read only at rows that the synchronized write pointer
+  shows as written;
+- the flush handshake (``core_busy``, ``flush_request``, ``flush_done``), each
+  through ``pfe_sync``;
+- the two reset inputs, each into its own ``pfe_reset_sync``.
+
+Each crossing is bounded in the SDC by ``set_max_delay -ignore_clock_latency``
+of one core period (889 ps) with its hold check removed. A Gray pointer moves
+one bit per step, so a bound of one period keeps the skew between its bits
+below the synchronizer's sampling interval.
+
+Clock gates sit on the lane stage registers, the lane program copies, the
+queue entries and the status counters. Every macro clock pin gets its own leaf
+buffer on the register tree, because one macro clock pin loads as much as fifty
+flop clock pins and would break the 60 ps clock slew limit on a shared leaf.
+
+Resets
+------
+
+Each reset is synchronized in its own domain, in assertion as well as release,
+and used synchronously, because no ASAP7 scan flop has an asynchronous reset
+and because an asynchronous assertion into the D logic of registers that must
+survive the reset (the FIFO pointers, the last flags, the macro write) could
+leave them metastable. The only asynchronous-reset flop in each domain is the
+port enable, which closes ``page_tready`` or ``host_tvalid`` at once and whose D
+input is 0 when its clear is released. Reset lengths, outcomes and the flush
+handshake are given in the interface specification and the microarchitecture
+note. The 32-cycle minimum covers two synchronizer stages in each domain, the
+five-cycle wait on the core side, the two-cycle settle of ``flush_done`` and the
+two-flop return, with margin for the clock ratio.
+
+Scan
+----
+
+Full scan with sixteen chains stitched by placement, chains 0 to 14 in
+``clk_core`` and chain 15 in ``clk_host``, so no chain changes clock and no
+lockup latch is needed. ASAP7's ``SDFHx*`` has only QN, so chains invert.
+``scan_en`` is the test enable of every clock gate. Synchronizer flops are left
+out of the chains, so no chain ends on a first synchronizer stage.
+
+Timing budget
+-------------
+
+At SS the core cycle of 889 ps loses 27 ps of uncertainty, about 50 ps of
+clock-to-output and 25 ps of setup, and the remainder is derated by 5%, which
+leaves about 745 ps for logic and wire. The macros have only typical views, so
+they carry a 10% derate, and their clock-to-output of 218 ps becomes about
+240 ps. Figures that rest on these views are estimates.
+
+=============================== ========= =============================================
+Path                            Budget    Structure
+=============================== ========= =============================================
+page input to skid flop         462 ps    port straight into a flop near the west edge
+``page_tready`` out             462 ps    flop, one AND with the port enable
+host output                     470 ps    flops straight to the east pins
+edge 1 to 2 (field extraction)  745 ps    byte select by registered offsets, then wire to the lanes
+edge 2 to 3 (terms)             745 ps    column select, 32-bit compare, products, popcount
+edge 3 to 4 (queue write)       745 ps    prefix sum, crossbar into eight entries
+edge 4 to 5 (SRAM address)      690 ps    head mux into the SRAM pins, 55 ps macro setup
+edge 5 to 6 (FIFO write)        450 ps    SRAM output (240 ps) or bypass, mux, FIFO setup
+stall to enables                595 ps    at least 150 ps of slack held for ECO 1
+=============================== ========= =============================================
+
+ECO provisions
+--------------
+
+- ECO 1 (queue-full rule) changes only ``pfe_compactor``. The base registers the
+  qualify count beside the qualify bits and keeps the free count in decoded form,
+  so the new compare is two gate levels from registers. The base holds at least
+  150 ps of setup slack at SS on every stall-driven enable, and a trial ECO 1
+  netlist is timed on the placed base before netlist freeze.
+- ECO 2 (signed compare) adds one XOR on bit 31 of the operand and of both
+  bounds in every term. The signed bit is already stored in every program copy.
+  Coded columns need no gating, because a zero-extended code and its bounds
+  share a most significant bit of 0. The XOR adds about 30 ps at SS on the paths
+  through the comparators' bit-31 inputs, so the base holds 40 ps of setup slack
+  on every lane output register, and a trial ECO 2 is timed on the placed base
+  before freeze.
+- Spare cells (inverters, NAND2, NOR2, XOR2, AO22 and buffers, inputs tied,
+  ``dont_touch``) are spread over the lane bands and the compactor after global
+  placement.
+
+Floorplan
+---------
+
+Data flows from west to east, and the floorplan follows it. The core is sized
+from the first synthesis at ``TERMS`` = 11: 7,299 um2 of standard cells
+(buffers and ties aside) and 3,932 um2 of macros (8 x 351 plus 4 x 281), which
+at the starting utilization of 46% give 24,450 um2. At 1.6:1 that is a core
+of 197.69 x 123.66 um, inside a die of 202.01 x 127.98 um with a 2.16 um
+margin for the pins.
+
+- The page port and ``clk_core`` are on the west edge, ``page_tdata`` byte 0
+  at the north end, so the bytes of lane r at stride 8 enter on the rows
+  beside it. The host port and ``clk_host`` are on the east edge.
+- Four macro stacks stand west of a 16.2 um host strip. Stack k holds the
+  dictionary SRAM of column 2k at the north edge, FIFO slice k in the middle
+  and the SRAM of column 2k+1 at the south edge, all with their pins to the
+  west. A decoded column pair is exactly one FIFO slice, so decoded data never
+  goes back west. A stack is 117.6 um of macro, and with origins on a 2.16 um
+  grid that suits both the rows and the M4 tracks it needs a core of
+  119.76 um. Below that height the flow moves the FIFO slices into a 2 x 2
+  group beside the host strip.
+- Each stack has a 7.02 um channel to its west for the raw bypass flops, the
+  decode muxes and the hold buffers of the macro inputs. A 0.54 um halo
+  surrounds every macro, and a soft blockage covers the first 1.62 um of each
+  pin face, so placement keeps the channel mouths open.
+- The lanes, the splitter and the page input fill the west part of the core
+  and the record queue sits between the lanes and the stacks.
+
+Routing and power
+-----------------
+
+Signals route on M2 to M7. One third of the M7 tracks is left to the
+controller's channel buses, which pass north to south over the block. We
+reserve it as 14 vertical routing blockages, one in every 14.4 um, so that no
+region loses its vertical M7 capacity entirely (1,050 of 3,157 tracks).
+
+M8 (horizontal) and M9 (vertical) carry only power, as a mesh fed from the
+block's M9 pins. Below them the grid keeps the M1 and M2 rails and the M5 and
+M6 straps. M6 and M8 both run horizontally, so M6 reaches M8 through short
+M7 straps placed only between the reserved bands, with V6 and V7 cuts at a
+0.078 um pitch and V8 cuts at 0.114 um, which meet the deck's spacing. Each
+macro has M5 straps over its M4 supply pins.
+
+The IR limit is 3% of the 0.7 V typical supply, 21 mV per rail. Sign-off
+charges each dictionary SRAM 2.5 mW and each FIFO slice 3 mW on top of their
+Liberty power at the workload's activity, which puts 12 to 20 mW into each
+8.36 um stack. The mesh over the stacks is sized for that total.
