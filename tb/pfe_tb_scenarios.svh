@@ -299,6 +299,107 @@
     report("Python model vectors", rows_before, errors_before);
   endtask
 
+  // TERM OPERANDS AND BOUNDS
+
+  // A stride-8 data beat whose four records carry value in word 0 and fill in word 1.
+  function automatic bit [255:0] lane_beat(bit [31:0] value, bit [31:0] fill);
+    bit [255:0] data;
+    for (int r = 0; r < 4; r++) begin
+      data[64 * r +: 32] = value;
+      data[64 * r + 32 +: 32] = fill;
+    end
+    return data;
+  endfunction
+
+  // Four terms at a time, each alone in its product and on a column of its
+  // own, test x == 0. A walking one makes every term false, so an operand
+  // bit that is lost lets the record through. A zero column among columns of
+  // ones makes exactly one term true, so a bit held high or another column
+  // leaking into the operand turns the record away.
+  function automatic void operand_sweep();
+    program_t  predicate;
+    bit [63:0] offsets;
+    int        term;
+    int        column;
+
+    for (int group = 0; group < (TERMS + 3) / 4; group++)
+      for (int shift = 0; shift < 8; shift++) begin
+        predicate = stimulus.random_program(1'b0, 0);
+        predicate.masks = '0;
+        for (int p = 0; p < 4; p++) begin
+          term = 4 * group + p;
+          if (term < TERMS) begin
+            predicate.slots[term] = pfe_reference::term_slot(32'h0, 32'hFFFF_FFFF, 3'((term + shift) % 8),
+                                                             1'b1, 1'b0, 1'(random32()));
+            predicate.masks[p] = TERMS'(1) << term;
+          end
+        end
+        stimulus.push_program(predicate, PROGRAM_BEATS);
+
+        // Every column on word 0
+        stimulus.push_page_header(stimulus.fixed_schema(8'd0, 8'h00, 64'h0), 1'b0);
+        for (int b = 0; b < 32; b++)
+          stimulus.push(lane_beat(32'h1 << b, random32()), b == 31);
+
+        for (int p = 0; p < 4; p++) begin
+          term = 4 * group + p;
+          if (term >= TERMS)
+            continue;
+          column = (term + shift) % 8;
+          offsets = {8{8'h04}};
+          offsets[8 * column +: 8] = 8'(8 * below(32) + below(4));
+          stimulus.push_page_header(stimulus.fixed_schema(8'd0, 8'h00, offsets), 1'b0);
+          stimulus.push(lane_beat(32'h0, 32'hFFFF_FFFF), 1'b1);
+        end
+      end
+    stimulus.push_status(0);
+  endfunction
+
+  // Each bit of each bound decides a range term in every lane. The record
+  // equals the bound but for bit k, and its lower bits all pull the other
+  // way, so a comparator that skips bit k gives the wrong answer. Bounds of
+  // alternating bits make every bit decide in both directions, and records
+  // equal to the bound and one either side of it check the ends.
+  function automatic void bound_sweep();
+    program_t  predicate;
+    bit [31:0] bound;
+    bit [31:0] value;
+    bit [31:0] below_bit;
+    bit [2:0]  column;
+    bit        word;
+
+    for (int term = 0; term < TERMS; term++)
+      for (int pattern = 0; pattern < 3; pattern++)
+        for (int upper = 0; upper < 2; upper++) begin
+          bound = pattern == 0 ? 32'hAAAA_AAAA : pattern == 1 ? 32'h5555_5555 : random32();
+          column = 3'(below(8));
+          word = 1'(random32());
+          predicate = stimulus.random_program(1'b0, 0);
+          if (upper)
+            predicate.slots[term] = pfe_reference::term_slot(32'h0, bound, column, 1'b0, 1'b0, 1'(random32()));
+          else
+            predicate.slots[term] = pfe_reference::term_slot(bound, 32'hFFFF_FFFF, column, 1'b0, 1'b0,
+                                                             1'(random32()));
+          predicate.masks = '0;
+          predicate.masks[below(4)] = TERMS'(1) << term;
+          stimulus.push_program(predicate, PROGRAM_BEATS);
+          stimulus.push_page_header(stimulus.fixed_schema(8'd0, 8'h00, {8{8'(4 * word)}}), 1'b0);
+
+          // Bound and its neighbours
+          stimulus.push(word ? lane_beat(random32(), bound) : lane_beat(bound, random32()), 1'b0);
+          stimulus.push(word ? lane_beat(random32(), bound - 1) : lane_beat(bound - 1, random32()), 1'b0);
+          stimulus.push(word ? lane_beat(random32(), bound + 1) : lane_beat(bound + 1, random32()), 1'b0);
+
+          for (int k = 0; k < 32; k++) begin
+            below_bit = (32'h1 << k) - 1;
+            value = bound ^ (32'h1 << k);
+            value = value[k] ? value & ~below_bit : value | below_bit;
+            stimulus.push(word ? lane_beat(random32(), value) : lane_beat(value, random32()), k == 31);
+          end
+        end
+    stimulus.push_status(0);
+  endfunction
+
   // PACKET TYPES AND MALFORMED CASES
 
   task automatic test_packets();
@@ -517,6 +618,18 @@
     stimulus.push_status(0);
     drain("term sweep");
     report("each term slot on each column", rows_before, errors_before);
+
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    operand_sweep();
+    drain("operand bits");
+    report("each operand bit of each term and column", rows_before, errors_before);
+
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    bound_sweep();
+    drain("bound bits");
+    report("each bound bit deciding a range term", rows_before, errors_before);
 
     rows_before = reference.rows_observed;
     errors_before = reference.errors;
