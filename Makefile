@@ -15,18 +15,23 @@ SDC_FILES := constraints/clocks.sdc constraints/test.sdc constraints/page_port.s
   constraints/host_port.sdc constraints/crossings.sdc
 PLATFORM := flow/scripts/platform.tcl
 
-.PHONY: synth scan floorplan pdn place ci ci-bench ci-flow early check check-floorplan-bad image clean FORCE
+.PHONY: synth scan floorplan pdn place cts groute route final gds signoff ci ci-bench ci-flow early check check-floorplan-bad image clean FORCE
 
 synth: $(B)/1_synth.v
 scan: $(B)/2_scan.odb
 floorplan: $(B)/3_floorplan.odb
 pdn: $(B)/4_pdn.odb
 place: $(B)/5_place.odb
+cts: $(B)/6_cts.odb
+groute: $(B)/7_global_route.odb
+route: $(B)/7_route.odb
+final: $(B)/6_final.odb
+gds: $(B)/6_final.gds
 
 # STAGES
 # Each stage reruns only when the hash of its inputs changes.
 $(B)/1_synth.hash: FORCE
-	@$(STAMP) $@ "PLATFORM SYNTHESIS" $(DESIGN_JSON) $(RTL_FILES) flow/scripts/1_synth.tcl flow/scripts/synth_cells.py
+	@$(STAMP) $@ "PLATFORM SYNTHESIS" $(RTL_FILES) flow/scripts/1_synth.tcl flow/scripts/synth_cells.py
 
 $(B)/1_synth.v: $(B)/1_synth.hash
 	$(YOSYS) -c flow/scripts/1_synth.tcl > $(B)/1_synth.log 2>&1 || (tail -20 $(B)/1_synth.log; exit 1)
@@ -57,13 +62,63 @@ $(B)/5_place.hash: $(B)/4_pdn.odb FORCE
 $(B)/5_place.odb: $(B)/5_place.hash
 	$(OPENROAD) flow/scripts/5_place.tcl > $(B)/5_place.log 2>&1 || (tail -20 $(B)/5_place.log; exit 1)
 
+$(B)/6_cts.hash: $(B)/5_place.odb FORCE
+	@$(STAMP) $@ "PLATFORM CLOCK_TREE CONSTRAINTS" $(B)/5_place.odb $(SDC_FILES) \
+	  flow/scripts/6_cts.tcl flow/scripts/stage_reports.tcl $(PLATFORM)
+
+$(B)/6_cts.odb: $(B)/6_cts.hash
+	$(OPENROAD) flow/scripts/6_cts.tcl > $(B)/6_cts.log 2>&1 || (tail -20 $(B)/6_cts.log; exit 1)
+
+$(B)/7_global_route.hash: $(B)/6_cts.odb FORCE
+	@$(STAMP) $@ "PLATFORM CLOCK_TREE ROUTING CONSTRAINTS" $(B)/6_cts.odb $(SDC_FILES) \
+	  flow/scripts/7_global_route.tcl flow/scripts/stage_reports.tcl $(PLATFORM)
+
+$(B)/7_global_route.odb: $(B)/7_global_route.hash
+	$(OPENROAD) flow/scripts/7_global_route.tcl > $(B)/7_global_route.log 2>&1 || (tail -20 $(B)/7_global_route.log; exit 1)
+
+$(B)/7_route.hash: $(B)/7_global_route.odb FORCE
+	@$(STAMP) $@ "PLATFORM ROUTING" $(B)/7_global_route.odb flow/scripts/7_route.tcl $(PLATFORM)
+
+$(B)/7_route.odb: $(B)/7_route.hash
+	$(OPENROAD) flow/scripts/7_route.tcl > $(B)/7_route.log 2>&1 || (tail -20 $(B)/7_route.log; exit 1)
+
+$(B)/8_final.hash: $(B)/7_route.odb FORCE
+	@$(STAMP) $@ "PLATFORM CLOCK_TREE FINISHING CONSTRAINTS" $(B)/7_route.odb $(SDC_FILES) \
+	  flow/scripts/8_final.tcl flow/scripts/stage_reports.tcl $(PLATFORM)
+
+$(B)/6_final.odb: $(B)/8_final.hash
+	$(OPENROAD) flow/scripts/8_final.tcl > $(B)/8_final.log 2>&1 || (tail -20 $(B)/8_final.log; exit 1)
+
+# The platform has no layout for either macro, so both stay empty cells in
+# the GDS and the merge is told to allow them.
+$(B)/6_final.gds: $(B)/6_final.odb flow/scripts/gds.py
+	klayout -zz -rd in_def=$(B)/6_final.def -rd out_gds=$@ -r flow/scripts/gds.py \
+	  > $(B)/8_gds.log 2>&1 || (tail -20 $(B)/8_gds.log; exit 1)
+
+# SIGN-OFF
+# The whole command on the final layout in both modes, then the checks of our
+# own: clock slew at every pin of the tree, the macro power behind the IR
+# figure, the floorplan targets and the SLVT share.
+signoff: $(B)/6_final.gds
+	status=0; \
+	signoff run signoff/pfe.toml --out build/signoff/pfe || status=1; \
+	for corner in SS TT FF; do \
+	  CORNER=$$corner $(OPENROAD) tools/clock_report.tcl > $(B)/clock_$$corner.log 2>&1 || status=1; \
+	done; \
+	python3 tools/macro_power.py build/signoff/pfe/power/instances.tsv > $(B)/macro_power.txt || status=1; \
+	openroad -exit -no_init -python tools/check_floorplan.py $(B)/6_final.odb || status=1; \
+	python3 tools/slvt_share.py $(B)/6_final.v || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # The bench and design rules on the RTL, then the flow through placement with
 # its own checks, then sign-off's early look at the placed database.
 ci: ci-bench ci-flow early check-floorplan-bad
 
 ci-bench:
-	signoff run signoff/pfe.toml --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/pfe.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	tests/run_latency.sh
+	tests/run_xcheck.sh
 
 # CHECKS
 # The flow as CI runs it: through placement, then the constraint, macro and
@@ -80,11 +135,34 @@ check: $(B)/5_place.odb
 check-floorplan-bad: $(B)/5_place.odb
 	! openroad -exit -no_init -python tools/check_floorplan.py $(B)/5_place.odb --mutate tests/cases/floorplan_bad.txt
 
+# Shift through every chain, and again with one link cut, which must fail.
+# The two runs go side by side to save time.
+.PHONY: scan-shift trial-eco
+SCAN_NETLIST ?= $(B)/5_place.v
+scan-shift: $(SCAN_NETLIST)
+	mkdir -p build/dft
+	tools/scan_shift.sh $(SCAN_NETLIST) --break 7 > build/dft/cut.log 2>&1 & cut=$$!; \
+	tools/scan_shift.sh $(SCAN_NETLIST); status=$$?; \
+	wait $$cut; \
+	grep "FAIL" build/dft/cut.log; \
+	grep -q "^chain  7: .*FAIL$$" build/dft/cut/shift.log || { echo "SCAN SHIFT FAIL: the cut in chain 7 went unseen"; exit 1; }; \
+	exit $$status
+
+# ECO 1 and ECO 2 as netlist edits on a copy of the placed base, timed at SS
+trial-eco: $(B)/5_place.odb
+	mkdir -p build/trial_eco
+	cp $(B)/5_place.odb $(B)/1_synth.units.tsv build/trial_eco/
+	BUILD_DIR=build/trial_eco openroad -exit -no_init -threads 4 tools/trial_eco.tcl > build/trial_eco/trial_eco.log 2>&1 \
+	  || (tail -20 build/trial_eco/trial_eco.log; exit 1)
+	cat build/trial_eco/trial_eco.rpt
+
 # Picture of the placed design for the run records
 image: $(B)/5_place.odb
 	echo "read_db $(B)/5_place.odb; write_def $(B)/5_place.def" > $(B)/write_def.tcl
 	$(OPENROAD) $(B)/write_def.tcl > $(B)/write_def.log 2>&1
-	python3 flow/scripts/layout_image.py $(B)/5_place.def runs/pfe_place.png
+	python3 flow/scripts/layout_image.py $(B)/5_place.def $(B)/5_place.png
+	openroad -exit -no_init -python tools/unit_map.py $(B)/5_place.odb $(B)/5_place.units.txt
+	$(PYTHON_EXE) tools/unit_map.py $(B)/5_place.units.txt runs/pfe_place.png
 
 early: $(B)/5_place.odb
 	signoff run signoff/pfe.toml --early $(B)/5_place.odb --out build/signoff-early

@@ -105,3 +105,22 @@ set sdc_files {
   constraints/host_port.sdc
   constraints/crossings.sdc
 }
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set macro_clock_buffer BUFx8_ASAP7_75t_L ;# each macro clock pin is 25 fF
+set hold_margin 15 ;# ps, for extraction after routing
+set repair_utilization 72
+
+# ROUTING
+set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.1}
+set route_layers {M2 M7}
+set congestion_iterations 50
+set route_end_iteration 64
+
+# FINISHING
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $platform_dir/rcx_patterns.rules
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3} ;# the platform leaves M8 and M9 at zero
