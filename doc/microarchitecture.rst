@@ -14,8 +14,8 @@ Edge  Register               Contents
 ===== ====================== ==============================================================
 0     ``pfe_page_in``        two-entry skid buffer of 258 bits (data, last)
 1     ``pfe_splitter``       the beat, its packet state, and the schema loaded from a header
-2     ``pfe_lane`` input     eight 32-bit columns and the 10-bit tag, per lane
-3     ``pfe_lane`` output    columns, tag and qualify bit per lane; qualify count in ``pfe_compactor``
+2     ``pfe_lane`` input     eight 32-bit columns, the 10-bit tag and each term's operand, per lane
+3     ``pfe_lane`` output    columns and tag per lane; qualify bits and count in ``pfe_compactor``
 4     ``pfe_record_queue``   entries written at tail + prefix sum, tail and free count updated
 5     SRAM input, bypass     head codes into the dictionary SRAMs, raw columns and tag into bypass flops
 6     FIFO macro             SRAM output or bypass into the FIFO slice, last flag into the flag column
@@ -90,18 +90,27 @@ trailer on lane 0. The next beat on the port is then a header or nothing, so
 lane 1 is free for a reply or a dictionary header in the same cycle. Lane
 order is queue order.
 
+Each term selects its 32-bit operand from ``split_columns`` by its one-hot
+column field and registers it at edge 2 beside the input columns, so the
+compare starts from a flop and no column bit fans out to every term after
+edge 2. The select uses the column field that is loaded at edge 3, which is
+safe because a page header always stands between a program's last payload
+beat and the first record judged by it. When that record is at edge 1 the
+program beat has therefore already loaded its fields. The operand register
+holds the complement of the operand, because the scan flops have only an
+inverting output.
+
 A program payload beat is not an entry. ``split_valid`` stays low on every lane
 and ``split_program`` is raised only for beats 0 to P - 1, so excess beats load
 nothing. Each lane loads slots 3j to 3j + 2 from bits [80s+69:80s] of the raw
 beat at edge 3.
 
-Lanes to compactor (edge 3 registers, plus one combinational bit):
+Lanes to compactor (edge 3 registers, plus the combinational qualify bit):
 
 ========================== ======= ======================================================
 Signal                     Width   Meaning
 ========================== ======= ======================================================
-``lane_qualify_next[i]``   4       qualify bit before the edge-3 register, for the count
-``lane_qualify[i]``        4       entry i goes to the queue
+``lane_qualify_next[i]``   4       entry i goes to the queue, registered in the compactor
 ``lane_tag[i]``            4 x 10
 ``lane_columns[i]``        4 x 256
 ========================== ======= ======================================================
@@ -111,8 +120,25 @@ always qualify. Program beats never do. The edge-3 registers hold their entry
 while ``advance`` is low, so the compactor takes the lane outputs only at an
 edge at which ``advance`` is high.
 
-Compactor and queue: the compactor holds the qualify count, tail, head, free
-count and stall. It writes qualifying lane i into entry ``tail + (qualifying
+The qualify bits are registered in the compactor rather than in the lanes,
+together with their count as a thermometer code:
+
+========================== ======= ======================================================
+Register                   Width   Meaning
+========================== ======= ======================================================
+``qualify``                4       ``lane_qualify_next`` at edge 3, one bit a lane
+``qualify_at_least``       4       bit k set when more than k lanes qualify
+========================== ======= ======================================================
+
+Both sit on a clock gate enabled by ``advance_queue`` or reset. They have no
+reset of their own, because ``lane_qualify_next`` is low from the first edge
+of a reset, so they are clear from the second edge. The queue write, the
+tail update and the free count all start from these flops. A stall rule that
+compares this cycle's count with the free entries is then one AND-OR of
+``qualify_at_least`` and ``free_at_least``, two gate levels from registers.
+
+Compactor and queue: the compactor holds the qualify bits and count, tail,
+head, free count and stall. It writes qualifying lane i into entry ``tail + (qualifying
 lanes below i)`` through four write ports, each ``{enable, index[2:0],
 entry[265:0]}``. The queue is the storage and the head read mux. ``stall`` is a
 register equal to ``free < 4``, where free is counted at the start of the cycle

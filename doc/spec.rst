@@ -123,8 +123,8 @@ Path                            Budget    Structure
 page input to skid flop         462 ps    port straight into a flop near the west edge
 ``page_tready`` out             462 ps    flop, one AND with the port enable
 host output                     470 ps    flops straight to the east pins
-edge 1 to 2 (field extraction)  745 ps    byte select by registered offsets, then wire to the lanes
-edge 2 to 3 (terms)             745 ps    column select, 32-bit compare, products, popcount
+edge 1 to 2 (field extraction)  745 ps    byte select by offsets, wire to the lanes, each term's column select
+edge 2 to 3 (terms)             745 ps    32-bit compare, products, thermometer count at the compactor
 edge 3 to 4 (queue write)       745 ps    prefix sum, crossbar into eight entries
 edge 4 to 5 (SRAM address)      690 ps    head mux into the SRAM pins, 55 ps macro setup
 edge 5 to 6 (FIFO write)        450 ps    SRAM output (240 ps) or bypass, mux, FIFO setup
@@ -140,12 +140,14 @@ ECO provisions
   150 ps of setup slack at SS on every stall-driven enable, and a trial ECO 1
   netlist is timed on the placed base before netlist freeze.
 - ECO 2 (signed compare) adds one XOR on bit 31 of the operand and of both
-  bounds in every term. The signed bit is already stored in every program copy.
-  Coded columns need no gating, because a zero-extended code and its bounds
-  share a most significant bit of 0. The XOR adds about 30 ps at SS on the paths
-  through the comparators' bit-31 inputs, so the base holds 40 ps of setup slack
-  on every lane output register, and a trial ECO 2 is timed on the placed base
-  before freeze.
+  bounds in every range term. The program packet already carries the signed
+  bit, but the base never reads it, so synthesis removes its flop and the ECO
+  adds one flop a term on the term's own clock leaf and scan chain (six cells
+  a term, 264 at ``TERMS`` = 11). Coded columns need no gating, because a
+  zero-extended code and its bounds share a most significant bit of 0. The XOR
+  adds 37 to 42 ps at SS on the paths through the comparators' bit-31 inputs,
+  so the base holds 40 ps of setup slack on every register that the term logic
+  feeds, and a trial ECO 2 is timed on the placed base before freeze.
 - Spare cells (inverters, NAND2, NOR2, XOR2, AO22 and buffers, inputs tied,
   ``dont_touch``) are spread over the lane bands and the compactor after global
   placement.

@@ -45,7 +45,7 @@ module pfe #(
   logic [3:0][255:0] split_columns;
   logic              split_program;
   logic [2:0]        split_program_beat;
-  logic [3:0]        lane_qualify;
+  logic [3:0]        lane_qualify_next;
   logic [3:0][9:0]   lane_tag;
   logic [3:0][255:0] lane_columns;
 
@@ -152,8 +152,6 @@ module pfe #(
   );
 
   // PREDICATE LANES
-  // The compactor takes the lanes' registered qualify bits, so the
-  // combinational ones are left open.
   for (genvar i = 0; i < 4; i++) begin : g_lane
     pfe_lane #(
       .TERMS (TERMS)
@@ -167,10 +165,7 @@ module pfe #(
       .split_columns      (split_columns[i]),
       .split_program      (split_program),
       .split_program_beat (split_program_beat),
-      // verilator lint_off PINCONNECTEMPTY
-      .lane_qualify_next  (),
-      // verilator lint_on PINCONNECTEMPTY
-      .lane_qualify       (lane_qualify[i]),
+      .lane_qualify_next  (lane_qualify_next[i]),
       .lane_tag           (lane_tag[i]),
       .lane_columns       (lane_columns[i])
     );
@@ -200,7 +195,8 @@ module pfe #(
   pfe_compactor u_compactor (
     .clk                 (clk_core),
     .reset               (reset_core),
-    .lane_qualify        (lane_qualify),
+    .scan_en             (scan_en),
+    .lane_qualify_next   (lane_qualify_next),
     .lane_tag            (lane_tag),
     .lane_columns        (lane_columns),
     .advance_page_in     (advance_page_in),

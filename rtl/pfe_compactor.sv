@@ -2,8 +2,9 @@
 module pfe_compactor (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
 
-  input  logic [3:0]        lane_qualify,
+  input  logic [3:0]        lane_qualify_next,
   input  logic [3:0][9:0]   lane_tag,
   input  logic [3:0][255:0] lane_columns,
 
@@ -28,9 +29,10 @@ module pfe_compactor (
   localparam logic [1:0] KIND_TRAILER = 2'd1;
   localparam logic [1:0] KIND_REPLY = 2'd2;
 
-  logic [3:0]  qualify;
+  logic [3:0]  qualify;             // edge 3, one bit a lane
   logic [2:0]  qualify_count;
-  logic [3:0]  qualify_at_least;    // thermometer, bit k set when count > k
+  logic [3:0]  qualify_at_least;    // edge 3 thermometer, bit k set when count > k
+  logic [3:0]  qualify_at_least_next;
   logic [7:0]  free_at_least;       // thermometer, bit k set when free > k
   logic [2:0]  tail;
   logic [31:0] page_records;
@@ -55,16 +57,37 @@ module pfe_compactor (
   // The main stall flop drives only the loop below, to keep its load small.
   assign advance = !stall;
 
-  // QUALIFY COUNT
-  // The count is decoded from the lanes' registered qualify bits. Registering
-  // it beside them would put a popcount and the wire to the compactor behind
-  // the term logic, which missed the period by 279 ps after placement.
-  assign qualify = lane_qualify;
-  assign qualify_count = 3'(qualify[0]) + 3'(qualify[1]) + 3'(qualify[2]) + 3'(qualify[3]);
-  assign qualify_at_least[0] = |qualify;
-  assign qualify_at_least[1] = (qualify[0] & qualify[1]) | (qualify[2] & qualify[3]) | ((qualify[0] | qualify[1]) & (qualify[2] | qualify[3]));
-  assign qualify_at_least[2] = (qualify[0] & qualify[1] & (qualify[2] | qualify[3])) | (qualify[2] & qualify[3] & (qualify[0] | qualify[1]));
-  assign qualify_at_least[3] = &qualify;
+  // QUALIFY BITS AND COUNT
+  // The edge 3 qualify bits and their thermometer are registered here rather
+  // than in the lanes, so the stall logic and the queue write start from
+  // flops beside them and the wire from the lanes ends at a register.
+  // They take no reset of their own, to keep the D path to the thermometer
+  // logic alone. Every lane holds lane_qualify_next low from the first edge
+  // of a reset and the gate is open in reset, so they clear at the second.
+  logic       qualify_clk;
+  logic [3:0] qualify_next;
+
+  assign qualify_next = lane_qualify_next;
+  assign qualify_at_least_next[0] = |qualify_next;
+  assign qualify_at_least_next[1] = (qualify_next[0] & qualify_next[1]) | (qualify_next[2] & qualify_next[3]) | ((qualify_next[0] | qualify_next[1]) & (qualify_next[2] | qualify_next[3]));
+  assign qualify_at_least_next[2] = (qualify_next[0] & qualify_next[1] & (qualify_next[2] | qualify_next[3])) | (qualify_next[2] & qualify_next[3] & (qualify_next[0] | qualify_next[1]));
+  assign qualify_at_least_next[3] = &qualify_next;
+
+  pfe_clock_gate u_qualify_gate (
+    .clk         (clk),
+    .enable      (advance_queue | reset),
+    .test_enable (scan_en),
+    .gated_clk   (qualify_clk)
+  );
+
+  always_ff @(posedge qualify_clk) begin
+    qualify <= qualify_next;
+    qualify_at_least <= qualify_at_least_next;
+  end
+
+  assign qualify_count[2] = qualify_at_least[3];
+  assign qualify_count[1] = qualify_at_least[1] & !qualify_at_least[3];
+  assign qualify_count[0] = (qualify_at_least[0] & !qualify_at_least[1]) | (qualify_at_least[2] & !qualify_at_least[3]);
 
   // FREE COUNT
   // Free is counted at the start of the cycle, before this cycle's pop, so a

@@ -16,7 +16,6 @@ module pfe_lane #(
 
   // COMPACTOR
   output logic         lane_qualify_next,
-  output logic         lane_qualify,
   output logic [9:0]   lane_tag,
   output logic [255:0] lane_columns
 );
@@ -57,17 +56,21 @@ module pfe_lane #(
 
   // TERMS
   // Term t sits in slot t mod 3 of program beat t / 3. A program beat loads
-  // at edge 3, so the entry behind it is judged by the new fields.
-  logic [TERMS-1:0] term_result;
+  // at edge 3, so the entry behind it is judged by the new fields. Each term
+  // registers its own operand beside the input columns.
+  logic [TERMS-1:0] term_match;
+  logic [TERMS-1:0] term_negate;
 
   for (genvar t = 0; t < TERMS; t++) begin : g_term
     pfe_term u_term (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .load    (advance & input_program & (input_beat == 3'(t / 3)) & !reset),
-      .slot    (input_columns[80*(t%3) +: 70]),
-      .columns (input_columns),
-      .result  (term_result[t])
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .load          (advance & input_program & (input_beat == 3'(t / 3)) & !reset),
+      .slot          (input_columns[80*(t%3) +: 70]),
+      .input_clk     (input_clk),
+      .split_columns (split_columns),
+      .match         (term_match[t]),
+      .invert        (term_negate[t])
     );
   end
 
@@ -97,7 +100,15 @@ module pfe_lane #(
         product_mask[p] <= input_columns[80*MASK_SLOT + 16*p +: TERMS];
     end
 
-    assign product[p] = (|product_mask[p]) & (&(term_result | ~product_mask[p]));
+    // A term passes a product when it is not in the product, or when its
+    // match differs from its negate bit. Both cases come from registers, so
+    // the match reaches the product through one AND-OR rather than an XOR.
+    logic [TERMS-1:0] pass_on_match;
+    logic [TERMS-1:0] pass_on_miss;
+
+    assign pass_on_match = ~product_mask[p] | ~term_negate;
+    assign pass_on_miss = ~product_mask[p] | term_negate;
+    assign product[p] = (|product_mask[p]) & (&((term_match & pass_on_match) | (~term_match & pass_on_miss)));
   end
 
   assign predicate = |product;
@@ -113,16 +124,10 @@ module pfe_lane #(
     .gated_clk   (output_clk)
   );
 
+  // The qualify bit is registered in the compactor.
   always_ff @(posedge output_clk) begin
     lane_columns <= input_columns;
     lane_tag <= input_tag;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      lane_qualify <= 1'b0;
-    else if (advance)
-      lane_qualify <= lane_qualify_next;
   end
 
 endmodule

@@ -4,8 +4,10 @@ module pfe_term (
   input  logic         scan_en,
   input  logic         load,
   input  logic [69:0]  slot,
-  input  logic [255:0] columns,
-  output logic         result
+  input  logic         input_clk,
+  input  logic [255:0] split_columns,
+  output logic         match,
+  output logic         invert
 );
 
   // TERM FIELDS
@@ -36,31 +38,33 @@ module pfe_term (
   end
 
   // COLUMN SELECT
-  // The column field is kept one-hot, so each select flop drives 32 gates
-  // and the select tree stays shallow in front of the compare.
+  // The operand is selected from the splitter's columns and registered with
+  // the lane input at edge 2, so the compare starts from a flop. A record is
+  // at least two beats behind the last program beat (a page header comes
+  // between), so the column field it is selected by is already loaded.
+  logic [31:0] selected;
+  logic [31:0] value_n;    // edge 2 operand, complement
   logic [31:0] value;
 
   always_comb begin
-    value = '0;
+    selected = '0;
     for (int c = 0; c < 8; c++)
-      value = value | ({32{column_select[c]}} & columns[32*c +: 32]);
+      selected = selected | ({32{column_select[c]}} & split_columns[32*c +: 32]);
   end
 
+  // Stored inverted, because the scan flops have only an inverting output and
+  // the compare then takes QN with no inverter behind each flop.
+  always_ff @(posedge input_clk)
+    value_n <= ~selected;
+
+  assign value = ~value_n;
+
   // COMPARE
-  // Bits 30 to 0 are compared in a five-level tree, and bit 31 joins at the
-  // end, so a sign inversion of both operands costs one XOR off the long path.
+  // Bits 30 to 0 are compared as one unsigned compare, which synthesis maps
+  // onto the parallel-prefix carry tree, and bit 31 joins at the end, so a
+  // sign inversion of both operands costs one XOR off the long path.
   function automatic logic greater(input logic [30:0] lhs, input logic [30:0] rhs);
-    logic [31:0] above;
-    logic [31:0] equal;
-    above = {1'b0, lhs & ~rhs};
-    equal = {1'b1, ~(lhs ^ rhs)};
-    for (int width = 1; width < 32; width = width * 2) begin
-      for (int i = 0; i < 32; i = i + 2 * width) begin
-        above[i] = above[i + width] | (equal[i + width] & above[i]);
-        equal[i] = equal[i + width] & equal[i];
-      end
-    end
-    return above[0];
+    return lhs > rhs;
   endfunction
 
   logic above_low;
@@ -75,6 +79,8 @@ module pfe_term (
   assign in_range = above_low & below_high;
   assign masked_equal = ((value ^ low_bound) & high_bound) == 32'd0;
 
-  assign result = negate ^ (equality ? masked_equal : in_range);
+  // The lane applies the negate bit, folded into its product masks.
+  assign match = equality ? masked_equal : in_range;
+  assign invert = negate;
 
 endmodule

@@ -253,11 +253,14 @@ set free_flops [flops_matching {^u_compactor/free_at_least\[[0-3]\]}]
 set all_free_flops [flops_matching {^u_compactor/free_at_least}]
 set tail_flops [flops_matching {^u_compactor/tail}]
 set qualify_flops {}
+set count_flops {}
 for {set lane 0} {$lane < 4} {incr lane} {
-  lappend qualify_flops [inst "g_lane\[$lane\].u_lane/lane_qualify\$_SDFFE_PP0P_"]
+  lappend qualify_flops [flops_matching "^u_compactor/qualify\\\[$lane\\\]"]
+  lappend count_flops [flops_matching "^u_compactor/qualify_at_least\\\[$lane\\\]"]
 }
-if {[llength $stall_flops] != 9 || [llength $free_flops] != 4} {
-  error "found [llength $stall_flops] stall flops and [llength $free_flops] free-count flops"
+if {[llength $stall_flops] != 9 || [llength $free_flops] != 4 || [llength [concat {*}$count_flops]] != 4} {
+  error "found [llength $stall_flops] stall flops, [llength $free_flops] free-count flops\
+ and [llength [concat {*}$count_flops]] qualify count flops"
 }
 
 set gate_enables [get_pins -of_objects [get_cells -hierarchical *] -filter "lib_pin_name == ENA"]
@@ -268,20 +271,20 @@ foreach path [find_timing_paths -path_delay max -corner slow -from [sta_cells $s
 }
 set enables_before [endpoint_slacks -from [sta_cells $stall_flops] -to $stall_enables]
 
-set loop_starts [sta_cells [concat $stall_flops $all_free_flops $qualify_flops]]
-set loop_ends [sta_pins [concat $all_free_flops $tail_flops $qualify_flops] D]
+set loop_starts [sta_cells [concat $stall_flops $all_free_flops $qualify_flops $count_flops]]
+set loop_ends [sta_pins [concat $all_free_flops $tail_flops $qualify_flops $count_flops] D]
 set loop_before [worst -from $loop_starts -to [concat $loop_ends [sta_pins $stall_flops D]]]
 
 set term_results {}
 dict for {name net} $nets {
-  if {[regexp {^g_lane\[(\d)\]\.u_lane/term_result\[\d+\]$} $name -> lane]} {
+  if {[regexp {^g_lane\[(\d)\]\.u_lane/term_match\[\d+\]$} $name -> lane]} {
     dict lappend term_results $lane $name
   }
 }
 set lanes_before {}
 for {set lane 0} {$lane < 4} {incr lane} {
   dict set lanes_before $lane [worst -through [driver_pins [dict get $term_results $lane]] \
-    -to [sta_pins [lindex $qualify_flops $lane] D]]
+    -to [sta_pins [concat $qualify_flops $count_flops] D]]
 }
 
 note "Trial ECO on [file normalize $build_dir/5_place.odb], SS corner, func mode"
@@ -292,52 +295,42 @@ set before [snapshot]
 # ECO 1 EDITS
 # Yosys maps every register to DFFHQN with D the next value and QN its
 # inverse, so a free_at_least flop gives !free_at_least and each advance copy
-# gives the registered stall. The qualify bits are taken where they reach the
-# compactor, because a tap at the lane flops loads the long wire from the lane.
-set qualify {}
-for {set lane 0} {$lane < 4} {incr lane} {
-  lappend qualify [net "lane_qualify\[$lane\]"]
-}
+# gives the registered stall. The qualify thermometer is registered in the
+# compactor, and its true value is taken from the inverter that synthesis put
+# behind QN, or from a new one at the flop.
 set not_free {}
 foreach flop $free_flops {
   lappend not_free [[$flop findITerm QN] getNet]
 }
-lassign $qualify q0 q1 q2 q3
-
-# Check of that polarity, where the lane's port meets its flop
-foreach flop $qualify_flops net $qualify {
-  set driver [[$net getFirstOutput] getInst]
-  if {![string match INV* [[$driver getMaster] getName]] \
-    || [[$driver findITerm A] getNet] ne [[$flop findITerm QN] getNet]} {
-    error "[$net getName] is not the inverse of [$flop getName]/QN"
+set count_inverters {}
+set at_least {}
+foreach flop $count_flops {
+  set inverted [[$flop findITerm QN] getNet]
+  set found NULL
+  foreach load [$inverted getITerms] {
+    set other [$load getInst]
+    if {[string match INV* [[$other getMaster] getName]]} {
+      set found [output_net $other]
+      break
+    }
   }
+  if {$found eq "NULL"} {
+    set found [new_net eco1]
+    lappend count_inverters [add_gate eco1 INVx2_ASAP7_75t_L [dict create A $inverted Y $found]] $flop
+  }
+  lappend at_least $found
 }
-lassign $not_free nf0 nf1 nf2 nf3
 
-set eco1_first [llength $added]
-set both_low [new_net eco1]
-set either_low [new_net eco1]
-set both_high [new_net eco1]
-set either_high [new_net eco1]
-set one_or_more [new_net eco1]
-set two_or_more_low [new_net eco1]
-set two_or_more [new_net eco1]
-set three_or_more [new_net eco1]
-set four [new_net eco1]
-
-# Pairs of lanes 0 and 1, 2 and 3
-add_gate eco1 AND2x2_ASAP7_75t_L [dict create A $q0 B $q1 Y $both_low]
-add_gate eco1 OR2x2_ASAP7_75t_L [dict create A $q0 B $q1 Y $either_low]
-add_gate eco1 AND2x2_ASAP7_75t_L [dict create A $q2 B $q3 Y $both_high]
-add_gate eco1 OR2x2_ASAP7_75t_L [dict create A $q2 B $q3 Y $either_high]
+set eco1_first [expr {[llength $added] - [llength $count_inverters] / 2}]
 
 # Count above free, for free = 0 to 3
-add_gate eco1 OA21x2_ASAP7_75t_L [dict create A1 $either_low A2 $either_high B $nf0 Y $one_or_more]
-add_gate eco1 AO21x2_ASAP7_75t_L [dict create A1 $either_low A2 $either_high B $both_low Y $two_or_more_low]
-add_gate eco1 OA21x2_ASAP7_75t_L [dict create A1 $two_or_more_low A2 $both_high B $nf1 Y $two_or_more]
-add_gate eco1 AO33x2_ASAP7_75t_L [dict create A1 $both_low A2 $either_high A3 $nf2 \
-  B1 $both_high B2 $either_low B3 $nf2 Y $three_or_more]
-add_gate eco1 AND3x2_ASAP7_75t_L [dict create A $both_low B $both_high C $nf3 Y $four]
+set above {}
+foreach count $at_least free $not_free {
+  set net [new_net eco1]
+  add_gate eco1 AND2x2_ASAP7_75t_L [dict create A $count B $free Y $net]
+  lappend above $net
+}
+lassign $above one_or_more two_or_more three_or_more four
 
 # One stall gate for each tree that a copy drove, at the copy, which stays in
 # its scan chain. The main stall flop's QN carried advance, so its gate gets an
@@ -360,7 +353,7 @@ foreach flop $stall_flops {
 }
 
 set eco1_cells [lrange $added $eco1_first end]
-foreach {gate flop} $at_copies {
+foreach {gate flop} [concat $count_inverters $at_copies] {
   $gate setLocation {*}[$flop getLocation]
   $gate setPlacementStatus PLACED
 }
@@ -374,7 +367,7 @@ estimate_parasitics -placement
 
 # ECO 1 FIGURES
 set enables_after [endpoint_slacks -through $stall_drivers -to $stall_enables]
-set loop_after [worst -from [sta_cells [concat $all_free_flops $qualify_flops]] -to $loop_ends]
+set loop_after [worst -from [sta_cells [concat $all_free_flops $qualify_flops $count_flops]] -to $loop_ends]
 lassign [changes $before] eco1_resized eco1_moved
 
 summary "ECO 1"
@@ -405,76 +398,8 @@ note "ECO 1 cells added [llength $eco1_cells], resized $eco1_resized, existing c
 set stall_report $build_dir/trial_eco1.rpt
 report_checks -path_delay max -corner slow -through $stall_drivers -to $stall_enables \
   -fields {fanout cap slew} -digits 1 > $stall_report
-report_checks -path_delay max -corner slow -from [sta_cells [concat $all_free_flops $qualify_flops]] \
+report_checks -path_delay max -corner slow -from [sta_cells [concat $all_free_flops $qualify_flops $count_flops]] \
   -to $loop_ends -fields {fanout cap slew} -digits 1 >> $stall_report
-
-# OPERAND SIGN BIT
-# The column select leaves bit 31 of a term's operand on one net. It is found
-# as the widest cone whose only sources are the term's column select flops and
-# bit 31 of the lane's eight input columns.
-set term_cells {}
-dict for {name inst} $insts {
-  if {[regexp {^(g_lane\[\d\]\.u_lane/g_term\[\d+\]\.u_term)/} $name -> term_path]} {
-    dict lappend term_cells $term_path $inst
-  }
-}
-set cone_sources {}
-
-proc sources {net} {
-  global cone_sources
-  set key [$net getName]
-  if {[dict exists $cone_sources $key]} {
-    return [dict get $cone_sources $key]
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    set found [list [plain $key]]
-  } elseif {[[[$driver getInst] getMaster] isSequential]} {
-    set found [list [plain [[$driver getInst] getName]]]
-  } else {
-    set found {}
-    foreach input [[$driver getInst] getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        set found [lsort -unique [concat $found [sources [$input getNet]]]]
-      }
-    }
-  }
-  dict set cone_sources $key $found
-  return $found
-}
-
-proc find_value_msb {lane term} {
-  global term_cells
-  set term_path "g_lane\[$lane\].u_lane/g_term\[$term\].u_term"
-  set best NULL
-  set best_count 0
-  foreach inst [dict get $term_cells $term_path] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isSequential] || [string match BUF* $master]} {
-      continue
-    }
-    set net [output_net $inst]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set found [sources $net]
-    set allowed 1
-    foreach source $found {
-      if {[string first "$term_path/column_select" $source] == 0} {
-        continue
-      }
-      if {![regexp "^g_lane\\\[$lane\\\]\\.u_lane/input_columns\\\[(\\d+)\\\]" $source -> bit] || $bit % 32 != 31} {
-        set allowed 0
-        break
-      }
-    }
-    if {$allowed && [llength $found] > $best_count} {
-      set best $net
-      set best_count [llength $found]
-    }
-  }
-  return [expr {$best_count == 16 ? $best : "NULL"}]
-}
 
 # ECO 2 EDITS
 # The signed bit never reached the netlist, because synthesis removes a
@@ -485,7 +410,6 @@ proc find_value_msb {lane term} {
 set before [snapshot]
 set eco2_first [llength $added]
 set sign_flops {}
-set missing 0
 for {set lane 0} {$lane < 4} {incr lane} {
   set lane_path "g_lane\[$lane\].u_lane"
   for {set term 0} {[dict exists $insts "$lane_path/g_term\[$term\].u_term/low_bound\[31\]\$_DFF_P_"]} {incr term} {
@@ -509,17 +433,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
     add_gate eco2 INVx1_ASAP7_75t_L [dict create A $not_sign Y $signed]
     add_gate eco2 NAND2x1_ASAP7_75t_L [dict create A $signed B $not_equality Y $no_flip]
 
-    # Bit 31 of the selected column
-    set value [find_value_msb $lane $term]
-    if {$value eq "NULL"} {
-      incr missing
-      continue
-    }
-    set value_raw [detach_driver eco2 [$value getFirstOutput]]
-    add_gate eco2 XNOR2x2_ASAP7_75t_L [dict create A $value_raw B $no_flip Y $value]
-
-    # Both bounds, whose flops give !bound
-    foreach flop [list $low $high] {
+    # The edge 2 operand and both bounds, whose flops give the inverse
+    set operand [inst "$term_path/value_n\[31\]\$_DFF_P_"]
+    foreach flop [list $operand $low $high] {
       set tree [[$flop findITerm QN] getNet]
       set raw [detach_driver eco2 [$flop findITerm QN]]
       add_gate eco2 XNOR2x1_ASAP7_75t_L [dict create A $raw B $no_flip Y $tree]
@@ -539,25 +455,24 @@ lassign [changes $before] eco2_resized eco2_moved
 summary "ECO 2"
 note "failing endpoints by unit: [failing_by_unit]"
 note ""
-note "ECO 2 lane output registers (lane_qualify D) through the term logic"
+note "ECO 2 compactor qualify registers (qualify, qualify_at_least D) through each lane's terms"
 note [format "%-6s %9s %9s" lane base "ECO 2"]
 set worst_lane_before 1e9
 set worst_lane_after 1e9
 for {set lane 0} {$lane < 4} {incr lane} {
   set after [worst -through [driver_pins [dict get $term_results $lane]] \
-    -to [sta_pins [lindex $qualify_flops $lane] D]]
+    -to [sta_pins [concat $qualify_flops $count_flops] D]]
   set old [dict get $lanes_before $lane]
   note [format "%-6d %9s %9s" $lane $old $after]
   set worst_lane_before [expr {min($worst_lane_before, $old)}]
   set worst_lane_after [expr {min($worst_lane_after, $after)}]
 }
 note "worst lane output slack through the terms: base $worst_lane_before ps, ECO 2 $worst_lane_after ps"
-note "ECO 2 terms without a bit-31 operand net: $missing"
 note "ECO 2 cells added [llength $eco2_cells] ([llength $sign_flops] sign flops), resized $eco2_resized,\
  existing cells moved $eco2_moved"
 
 report_checks -path_delay max -corner slow -through [driver_pins [concat {*}[dict values $term_results]]] \
-  -to [sta_pins $qualify_flops D] -fields {fanout cap slew} -digits 1 > $build_dir/trial_eco2.rpt
+  -to [sta_pins [concat $qualify_flops $count_flops] D] -fields {fanout cap slew} -digits 1 > $build_dir/trial_eco2.rpt
 
 close $report
 write_verilog $build_dir/trial_eco.v

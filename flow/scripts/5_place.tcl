@@ -92,6 +92,21 @@ foreach {dx dy} {-1 -1 1 -1 -1 1 1 1} {
 }
 puts "Spare cells: $spare_set sets of [llength $spare_cells] gates"
 
+# STALL COPIES
+# Global placement pulls each advance copy out to its enable tree. They are
+# put back beside the main stall flop, so that a stall computed in the
+# compactor (the queue-full rule of the first ECO) reaches every copy over a
+# short wire. Legalization and repair then place them and buffer their trees.
+set stall_flop [lindex [unit_cells {u_compactor/stall$*}] 0]
+lassign [$stall_flop getLocation] stall_x stall_y
+set offset 0
+foreach inst [unit_cells {u_compactor/advance*}] {
+  if {[[$inst getMaster] isSequential]} {
+    incr offset [[$inst getMaster] getWidth]
+    $inst setLocation [expr {$stall_x + $offset}] $stall_y
+  }
+}
+
 # SCAN CHAINS
 source flow/scripts/scan_chains.tcl
 
