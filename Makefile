@@ -101,7 +101,7 @@ $(B)/6_final.gds: $(B)/6_final.odb flow/scripts/gds.py
 # figure, the floorplan targets and the SLVT share.
 signoff: $(B)/6_final.gds
 	status=0; \
-	signoff run signoff/pfe.toml --out build/signoff/pfe || status=1; \
+	signoff run signoff/pfe.toml -j $(THREADS) --out build/signoff/pfe || status=1; \
 	for corner in SS TT FF; do \
 	  CORNER=$$corner $(OPENROAD) tools/clock_report.tcl > $(B)/clock_$$corner.log 2>&1 || status=1; \
 	done; \
@@ -134,6 +134,7 @@ check: $(B)/5_place.odb
 # The check must fail on a layout with a misplaced macro, pin and band.
 check-floorplan-bad: $(B)/5_place.odb
 	! openroad -exit -no_init -python tools/check_floorplan.py $(B)/5_place.odb --mutate tests/cases/floorplan_bad.txt
+	! python3 tools/slvt_share.py tests/cases/slvt_bad.v
 
 # Shift through every chain, and again with one link cut, which must fail.
 # The two runs go side by side to save time.

@@ -8,7 +8,10 @@ LIMIT = 0.25
 counts = {}
 for path in sys.argv[1:]:
     text = open(path).read()
-    for flavour in re.findall(r"\b\w+_ASAP7_75t_(SL|L|R|SRAM)\b", text):
+    for cell, flavour in re.findall(r"\b(\w+)_ASAP7_75t_(SL|L|R|SRAM)\b", text):
+        # Fill, tap and decap cells carry no logic and are left out of the count
+        if cell.startswith(("FILLER", "TAPCELL", "DECAP")):
+            continue
         counts[flavour] = counts.get(flavour, 0) + 1
 
 total = sum(counts.values())

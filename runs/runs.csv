@@ -1,0 +1,7 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
+01a_place_terms8,2026-12-24,before 75e6d15,5_place,-278.8,-10501.1,-13.9,,,7582.1
+01b_place_terms11,2026-12-24,75e6d15,5_place,-72.5,-1046.2,-13.5,,,8602.3
+02_route,2026-12-24,605ed99 (RTL of 75e6d15),cts,-59.0,-6283.7,14.4,,,9869.7
+02_route,2026-12-24,605ed99 (RTL of 75e6d15),global_route,-142.1,-5477.2,-24.4,0,,10167.5
+02_route,2026-12-24,605ed99 (RTL of 75e6d15),final,-168.9,-9429.0,-26.1,0,0,10167.5
+04_rtl_timing,2026-12-24,bd2ad24,5_place,2.2,0.0,-13.5,,,8949.2
