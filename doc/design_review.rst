@@ -51,19 +51,19 @@ passes. Bench runs are named by their plusargs.
      - The first ECO's compare needed 150 to 200 ps against 80 ps held.
      - Qualify count registered beside the stall logic, free count decoded, 150 ps held on every stall-driven enable.
      - placed timing of the stall-driven enables and a trial of the first ECO
-     - open: the trial misses by 149 ps, because the qualify bits now sit in the lanes (run 03)
+     - closed at placement: with the qualify bits registered at the compactor and the stall copies placed beside the stall flop, the trial meets with +100 ps (run 04); run 03 had missed by 149 ps. Not yet confirmed after routing
    * - DR7
      - medium
      - The IR budget counted less macro power than sign-off charges.
      - Mesh and via stacks sized for Liberty power plus the specification's figures.
      - sign-off ir check
-     - open: not run yet
+     - open: 3.24% on VDD in the first whole sign-off run (run 02), with 5.66 mW per SRAM and 8.87 mW per FIFO slice
    * - DR8
      - medium
      - A macro clock pin on a shared leaf gave 71 to 80 ps of slew.
      - Each macro clock pin on its own leaf buffer.
      - sign-off clocks check, ``tools/clock_report.tcl``
-     - open: 38 to 42 ps in the flow after the tree; sign-off not run yet
+     - closed for the macros: every macro clock pin is under 60 ps (41 ps at SS, run 02); two flop clock pins at 73.8 ps remain open in signoff/pending
    * - DR9
      - medium
      - A forced full during a host reset corrupted the free count.
@@ -116,4 +116,4 @@ it then stood.
      - The second ECO's XOR on the comparators' bit-31 inputs had no timing reserve.
      - 40 ps of setup slack held on every lane output register, and a trial of the second ECO on the placed base.
      - placed timing of the lane output registers and the trial
-     - open: the term path misses by 72.5 ps and the XOR costs 37 ps (runs 01 and 03)
+     - closed at placement: +72 ps on the qualify registers, and the trial second ECO keeps +29.8 ps (run 04). Not yet confirmed after routing
