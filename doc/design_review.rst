@@ -116,7 +116,7 @@ it then stood.
      - The second ECO's XOR on the comparators' bit-31 inputs had no timing reserve.
      - 40 ps of setup slack held on every lane output register, and a trial of the second ECO on the placed base.
      - placed timing of the lane output registers and the trial
-     - closed at placement: +72 ps on the qualify registers, and the trial second ECO keeps +29.8 ps (run 04). After routing, +81.5 ps from the sign bits to the qualify registers on the signed-off base (run 06). With the coded-column gating the second ECO read -90.6 ps before its repair, and the repair took it over the 400-cell limit: open
+     - closed at placement: +72 ps on the qualify registers, and the trial second ECO keeps +29.8 ps (run 04). After routing, +81.5 ps from the sign bits to the qualify registers on the signed-off base (run 06). With the coded-column gating of R3-1 the second ECO read -90.6 ps before its repair, and the repair took it over the 400-cell limit. Without it, a trial on the routed first ECO read +39.0 ps on the qualify registers before repair, with 279 cells added and none resized or moved (run 07)
 
 Later findings
 --------------
@@ -136,9 +136,9 @@ Later work raised the cases below, and each changed the design or the flow.
    * - R3-1
      - high
      - With the second ECO, a term with the signed bit set on a coded column and a bound of 2^31 or more (a range of -100 to 100, or 0 to all ones) compared signed, where a coded column compares unsigned.
-     - The term holds the sign inversion off when its column is coded in the record's page, from the lane's edge 2 tag and its one-hot column select.
-     - the second ECO's directed sign-boundary cases in ``test=packets``
-     - closed in simulation: the second ECO's bench passes on its patched copy. The gating first cost 396 cells of logic; with the signed bit stored inverted it is 352 (eight cells a term), which leaves 48 of the 400 for repair. Open at the layout
+     - First, the term held the sign inversion off when its column was coded in the record's page, from the lane's edge 2 tag and its one-hot column select. That cost eight cells a term (352), and the repair on the routed first ECO took the change to 540 cells against the specification's 400. The gating was then withdrawn, as the plan has it: a code is never negative, so code bounds (0 to 255) give the unsigned result without it, and the interface specification now states that bounds of 2^31 or more on a coded column compare in two's complement when the bit is set.
+     - the second ECO's directed cases in ``test=packets``, with the two coded cases whose bounds lie outside the codes changed to the new definition
+     - changed, not fixed: the case as first stated is no longer a fault by definition. The second ECO's bench passes on its patched copy with five cells a term (220)
    * - R3-2
      - high
      - The tree builder placed each clock gate at its own depth, so ``clk_core`` spread over 190 ps at SS after routing (run 02) and hold repair took 7,983 buffers.

@@ -302,8 +302,9 @@ written from each revision's own database.
    * - ECO 2
      - Signed compare in ``pfe_term``. Bit 69 of a term slot makes the range
        compare two's complement, and one flop per term holds it.
-     - A range term with the bit set compares raw columns as two's
-       complement. Coded columns and masked equality are unchanged.
+     - A range term with the bit set compares as two's complement. Masked
+       equality is unchanged, and so is a coded column with code bounds
+       (0 to 255).
 
 Estimates
 ---------

@@ -140,21 +140,23 @@ ECO provisions
   150 ps of setup slack at SS on every stall-driven enable, and a trial ECO 1
   netlist is timed on the placed base before netlist freeze.
 - ECO 2 (signed compare) adds one XOR on bit 31 of the operand and of both
-  bounds in every range term. The program packet already carries the signed
-  bit, but the base never reads it, so synthesis removes its flop and the ECO
-  adds one flop a term on the term's own clock leaf and scan chain. The flop
-  holds the complement of the bit, loaded from the input of the inverter that
-  already drives slot bit 69, so its inverting output gives the bit at no
-  cost. A coded column compares unsigned whatever its bounds, so the
-  inversion is held off when the term's column is coded in the record's page:
-  the term selects its column's coded flag from the lane's edge 2 tag with
-  the one-hot column select it already holds. That is eight cells a term (the
-  flop, three XORs, two OA222, one OA221 and one AND4), 352 at ``TERMS`` = 11,
-  which leaves 48 of the 400 for repair. The XOR and the
-  gating sit beside the long 31-bit compare, which bit 31 joins only at its
-  last gate, so the base holds 40 ps of setup slack on every register that
-  the term logic feeds, and a trial ECO 2 is timed on the placed base before
-  freeze.
+  bounds in every term. The program packet already carries the signed bit,
+  but the base never reads it, so synthesis removes its flop and the ECO adds
+  one flop a term on the term's own clock leaf and scan chain. The flop holds
+  the complement of signed and not masked equality, loaded through one OR2
+  from the input of the inverter that already drives slot bit 69 and from
+  slot bit 67, so its inverting output drives the three XORs directly and a
+  masked-equality term keeps its mask. A code is zero-extended and never
+  negative, so a coded column with code bounds (0 to 255) needs no gating:
+  both sides have bit 31 clear, and inverting it on both keeps their order.
+  That is five cells a term (the flop, the OR2 and three XORs), 220 at
+  ``TERMS`` = 11, which leaves 180 of the 400 for repair. The XOR sits
+  beside the long 31-bit compare, which bit 31 joins only at its last gate,
+  so the base holds 40 ps of setup slack from the bit-31 registers to the
+  qualify registers, and a trial ECO 2 is timed on the placed base before
+  freeze. An earlier form of the ECO also held the inversion off for a coded
+  column with bounds of 2^31 or more, from the lane's tag, at eight cells a
+  term, and went over the 400-cell limit on the routed first ECO.
 - Spare cells (inverters, NAND2, NOR2, XOR2, AO22 and buffers, inputs tied,
   ``dont_touch``) are spread over the lane bands and the compactor after global
   placement.

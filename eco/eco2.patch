@@ -1,74 +1,3 @@
---- a/rtl/pfe_term.sv
-+++ b/rtl/pfe_term.sv
-@@ -6,6 +6,7 @@
-   input  logic [69:0]  slot,
-   input  logic         input_clk,
-   input  logic [255:0] split_columns,
-+  input  logic [7:0]   record_coded,   // edge 2 coded flags of the record's page
-   output logic         match,
-   output logic         invert
- );
-@@ -17,9 +18,7 @@
-   logic [7:0]  column_select;  // one-hot column
-   logic        equality;
-   logic        negate;
--  // verilator lint_off UNUSEDSIGNAL
--  logic        signed_compare; // stored only
--  // verilator lint_on UNUSEDSIGNAL
-+  logic        signed_compare_n; // two's complement range compare of a raw column, complement
- 
-   pfe_clock_gate u_field_gate (
-     .clk         (clk),
-@@ -34,7 +33,7 @@
-     column_select <= 8'b0000_0001 << slot[66:64];
-     equality <= slot[67];
-     negate <= slot[68];
--    signed_compare <= slot[69];
-+    signed_compare_n <= !slot[69];
-   end
- 
-   // COLUMN SELECT
-@@ -72,9 +71,28 @@
-   logic in_range;
-   logic masked_equal;
- 
--  assign above_low = (value[31] & !low_bound[31])
-+  // SIGN
-+  // A signed range compare inverts bit 31 on both sides, which maps two's
-+  // complement order onto unsigned order. The inversion is held off when the
-+  // selected column is coded in the record's page, because a coded column
-+  // compares unsigned whatever its bounds. Masked equality keeps the raw bits,
-+  // because high_bound is its mask there. The signed bit is stored inverted,
-+  // like the operand, so that the scan flop's inverting output gives it.
-+  logic column_coded;
-+  logic signed_raw;
-+  logic value_sign;
-+  logic low_sign;
-+  logic high_sign;
-+
-+  assign column_coded = |(column_select & record_coded);
-+  assign signed_raw = !signed_compare_n & !column_coded;
-+  assign value_sign = value[31] ^ signed_raw;
-+  assign low_sign = low_bound[31] ^ signed_raw;
-+  assign high_sign = high_bound[31] ^ signed_raw;
-+
-+  assign above_low = (value_sign & !low_sign)
-                      | ((value[31] == low_bound[31]) & !greater(low_bound[30:0], value[30:0]));
--  assign below_high = (!value[31] & high_bound[31])
-+  assign below_high = (!value_sign & high_sign)
-                       | ((value[31] == high_bound[31]) & !greater(value[30:0], high_bound[30:0]));
-   assign in_range = above_low & below_high;
-   assign masked_equal = ((value ^ low_bound) & high_bound) == 32'd0;
---- a/rtl/pfe_lane.sv
-+++ b/rtl/pfe_lane.sv
-@@ -69,6 +69,7 @@
-       .slot          (input_columns[80*(t%3) +: 70]),
-       .input_clk     (input_clk),
-       .split_columns (split_columns),
-+      .record_coded  (input_tag[7:0]),
-       .match         (term_match[t]),
-       .invert        (term_negate[t])
-     );
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -96,7 +96,7 @@
@@ -76,29 +5,28 @@
  [67]     kind      0 range, 1 masked equality
  [68]     negate    invert the term's result
 -[69]     signed    reserved for signed compare; stored, no effect in this revision
-+[69]     signed    range compare of a raw column in two's complement
++[69]     signed    range compare in two's complement
  [79:70]            reserved
  ======== ========= ===================================================
  
-@@ -104,13 +104,18 @@
+@@ -104,13 +104,17 @@
  
  For a record with column value x, term t is:
  
 -- range: ``a <= x`` and ``x <= b``, unsigned;
 -- masked equality: ``((x ^ a) & b) == 0``;
 +- range: ``a <= x`` and ``x <= b``, unsigned, or with ``a``, ``x`` and ``b``
-+  taken as 32-bit two's-complement values when signed is set and column c is
-+  raw in the record's page;
++  taken as 32-bit two's-complement values when signed is set;
 +- masked equality: ``((x ^ a) & b) == 0``, whatever the signed bit;
  
  inverted when negate is set. Product p is the AND of the terms whose bits are
  set in mask p, and is false when mask p is zero. A record qualifies when any
  product is true. Codes are compared as their zero-extended values, which the
 -order-preserving dictionaries make meaningful.
-+order-preserving dictionaries make meaningful, and the signed bit has no
-+effect on a coded column. A signed term whose column is raw in one page and
-+coded in another is therefore signed in the first and unsigned in the second,
-+whatever its bounds.
++order-preserving dictionaries make meaningful. A code is never negative, so a
++signed term on a coded column with bounds from 0 to 255 gives the unsigned
++result. Bounds outside that range compare in two's complement there too, and
++the predicate compiler must not rely on them.
  
  Each payload beat loads its slots into every lane as it passes, so records of
  packets accepted before the program are evaluated with the old slots and those
@@ -115,14 +43,7 @@
  def words_to_beat(words):
      beat = 0
      for index, value in enumerate(words):
-@@ -57,21 +61,24 @@
- 
-     # TERMS AND PRODUCTS
- 
--    def term(self, slot, columns):
-+    def term(self, slot, columns, coded):
-         low = slot & MASK32
-         high = (slot >> 32) & MASK32
+@@ -63,9 +67,12 @@
          column = (slot >> 64) & 0x7
          masked = (slot >> 67) & 1
          negate = (slot >> 68) & 1
@@ -130,28 +51,11 @@
          value = columns[column]
          if masked:
              result = ((value ^ low) & high) == 0
-+        elif signed and not (coded >> column) & 1:
++        elif signed:
 +            result = to_signed(low) <= to_signed(value) <= to_signed(high)
          else:
              result = low <= value <= high
          return result != bool(negate)
- 
--    def qualifies(self, columns):
--        results = [self.term(slot, columns) for slot in self.slots]
-+    def qualifies(self, columns, coded):
-+        results = [self.term(slot, columns, coded) for slot in self.slots]
-         for mask in self.masks:
-             if mask == 0:
-                 continue
-@@ -139,7 +146,7 @@
-                 columns = self.columns(data, record, stride, coded, offsets)
-                 self.page_evaluated += 1
-                 self.records += 1
--                if self.qualifies(columns):
-+                if self.qualifies(columns, coded):
-                     self.page_sent += 1
-                     self.qualified += 1
-                     self.rows.append((self.decode(columns, coded), 0))
 @@ -357,6 +364,22 @@
      stream.dictionary(1, 7, [rng.getrandbits(32) for _ in range(264)])
      stream.page(0, 0x02, [0, 7, 0, 0, 0, 0, 0, 0], [stream.random_beat() for _ in range(8)])
@@ -175,47 +79,71 @@
      return stream.beats
  
  
+--- a/rtl/pfe_term.sv
++++ b/rtl/pfe_term.sv
+@@ -17,9 +17,7 @@
+   logic [7:0]  column_select;  // one-hot column
+   logic        equality;
+   logic        negate;
+-  // verilator lint_off UNUSEDSIGNAL
+-  logic        signed_compare; // stored only
+-  // verilator lint_on UNUSEDSIGNAL
++  logic        signed_compare_n; // two's complement range compare, complement
+ 
+   pfe_clock_gate u_field_gate (
+     .clk         (clk),
+@@ -34,7 +32,7 @@
+     column_select <= 8'b0000_0001 << slot[66:64];
+     equality <= slot[67];
+     negate <= slot[68];
+-    signed_compare <= slot[69];
++    signed_compare_n <= !slot[69] | slot[67];
+   end
+ 
+   // COLUMN SELECT
+@@ -72,9 +70,26 @@
+   logic in_range;
+   logic masked_equal;
+ 
+-  assign above_low = (value[31] & !low_bound[31])
++  // SIGN
++  // A signed range compare inverts bit 31 on both sides, which maps two's
++  // complement order onto unsigned order. A code is zero-extended, so it is
++  // never negative, and code bounds give the unsigned result unchanged. The
++  // bit is stored inverted, like the operand, so that the scan flop's
++  // inverting output gives it, and is held clear for masked equality, so that
++  // the inversion can sit on the register outputs without touching the mask.
++  logic signed_range;
++  logic value_sign;
++  logic low_sign;
++  logic high_sign;
++
++  assign signed_range = !signed_compare_n;
++  assign value_sign = value[31] ^ signed_range;
++  assign low_sign = low_bound[31] ^ signed_range;
++  assign high_sign = high_bound[31] ^ signed_range;
++
++  assign above_low = (value_sign & !low_sign)
+                      | ((value[31] == low_bound[31]) & !greater(low_bound[30:0], value[30:0]));
+-  assign below_high = (!value[31] & high_bound[31])
++  assign below_high = (!value_sign & high_sign)
+                       | ((value[31] == high_bound[31]) & !greater(value[30:0], high_bound[30:0]));
+   assign in_range = above_low & below_high;
+   assign masked_equal = ((value ^ low_bound) & high_bound) == 32'd0;
 --- a/tb/pfe_tb_model.svh
 +++ b/tb/pfe_tb_model.svh
-@@ -112,21 +112,23 @@
-       return {10'b0, signed_compare, negate, masked, column, high, low};
-     endfunction
- 
--    static function bit term_result(bit [79:0] slot, bit [255:0] columns);
-+    static function bit term_result(bit [79:0] slot, bit [255:0] columns, bit [7:0] coded);
-       bit [31:0] value;
-       bit        result;
+@@ -118,6 +118,8 @@
        value = columns[32 * slot[66:64] +: 32];
        if (slot[67])
          result = ((value ^ slot[31:0]) & slot[63:32]) == 32'b0;
-+      else if (slot[69] && !coded[slot[66:64]])
++      else if (slot[69])
 +        result = ($signed(slot[31:0]) <= $signed(value)) && ($signed(value) <= $signed(slot[63:32]));
        else
          result = (slot[31:0] <= value) && (value <= slot[63:32]);
        return result ^ slot[68];
-     endfunction
- 
--    static function bit qualifies(program_t predicate, bit [255:0] columns);
-+    static function bit qualifies(program_t predicate, bit [255:0] columns, bit [7:0] coded);
-       bit [TERMS-1:0] results;
-       for (int t = 0; t < TERMS; t++)
--        results[t] = term_result(predicate.slots[t], columns);
-+        results[t] = term_result(predicate.slots[t], columns, coded);
-       for (int p = 0; p < 4; p++)
-         if (predicate.masks[p] != '0 && (results & predicate.masks[p]) == predicate.masks[p])
-           return 1'b1;
-@@ -285,7 +287,7 @@
-             columns = record_columns(data, stride, r, packet_header[23:16], packet_header[127:64]);
-             page_evaluated++;
-             count_records++;
--            if (qualifies(model_program, columns)) begin
-+            if (qualifies(model_program, columns, packet_header[23:16])) begin
-               row_t row;
-               row = record_row(columns, packet_header[23:16]);
-               row.first = page_sent == 0;
 --- a/tb/pfe_tb_scenarios.svh
 +++ b/tb/pfe_tb_scenarios.svh
-@@ -423,6 +423,151 @@
+@@ -423,6 +423,154 @@
      stimulus.push_status(0);
    endfunction
  
@@ -250,7 +178,7 @@
 +    for (int i = 0; i < 8; i++) begin
 +      columns = random256();
 +      columns[32 * column +: 32] = coded ? {24'b0, values[i][7:0]} : values[i];
-+      if (pfe_reference::term_result(slot, columns, flags) != expected[i])
++      if (pfe_reference::term_result(slot, columns) != expected[i])
 +        fail($sformatf("signed case %s: the model gives %0d for %08h, where the case has %0d", label,
 +                       !expected[i], values[i], expected[i]));
 +      signed_records += expected[i] ? 4 : 0;
@@ -336,13 +264,16 @@
 +    signed_case("masked equality, whole word", term, 32'h7FFF_FFFF, 32'hFFFF_FFFF, 1'b1, 1'b0, 1'b1, 1'b0, boundary,
 +                '{1, 0, 0, 0, 0, 0, 0, 0});
 +
-+    // Coded columns stay unsigned, whatever the bounds
++    // Codes are never negative, so code bounds give the unsigned result, and
++    // bounds outside the codes compare in two's complement
 +    signed_case("coded, code bounds", (term + 1) % TERMS, 32'd10, 32'd200, 1'b0, 1'b0, 1'b1, 1'b1, codes,
 +                '{0, 1, 1, 1, 1, 1, 0, 0});
++    signed_case("coded, code bounds, unsigned", (term + 1) % TERMS, 32'd10, 32'd200, 1'b0, 1'b0, 1'b0, 1'b1, codes,
++                '{0, 1, 1, 1, 1, 1, 0, 0});
 +    signed_case("coded, -100 to 100", (term + 2) % TERMS, 32'hFFFF_FF9C, 32'd100, 1'b0, 1'b0, 1'b1, 1'b1, codes,
-+                '{0, 0, 0, 0, 0, 0, 0, 0});
++                '{1, 1, 1, 0, 0, 0, 0, 0});
 +    signed_case("coded, 0 to all ones", (term + 3) % TERMS, 32'h0000_0000, 32'hFFFF_FFFF, 1'b0, 1'b0, 1'b1, 1'b1,
-+                codes, '{1, 1, 1, 1, 1, 1, 1, 1});
++                codes, '{0, 0, 0, 0, 0, 0, 0, 0});
 +
 +    // The bit set, then cleared and set again by later programs, on one term
 +    signed_case("set", term, 32'hFFFF_FF9C, 32'd100, 1'b0, 1'b0, 1'b1, 1'b0, around_zero,
@@ -367,7 +298,7 @@
    // PACKET TYPES AND MALFORMED CASES
  
    task automatic test_packets();
-@@ -507,6 +652,13 @@
+@@ -507,6 +655,13 @@
  
      rows_before = reference.rows_observed;
      errors_before = reference.errors;
@@ -381,17 +312,6 @@
      predicate = stimulus.accept_all_program();
      predicate.masks = '0;
      stimulus.push_program(predicate, PROGRAM_BEATS);
---- a/tb/pfe_tb_stimulus.svh
-+++ b/tb/pfe_tb_stimulus.svh
-@@ -452,7 +452,7 @@
-             kept = 0;
-             for (int r = 0; r < records; r++) begin
-               columns = pfe_reference::record_columns(data, stride, r, schema.coded, schema.offsets);
--              if (pfe_reference::qualifies(plan_program, columns)) begin
-+              if (pfe_reference::qualifies(plan_program, columns, schema.coded)) begin
-                 if (kept < room)
-                   kept++;
-                 else
 --- a/tests/cases/vectors_in.hex
 +++ b/tests/cases/vectors_in.hex
 @@ -641,4 +641,64 @@
@@ -542,7 +462,7 @@
  0c90a9f13c90a9f13c90a9f13c90a9f13c90a9f13c90a9f130e897dfbc90a9f13
  00ed26b730ed26b730ed26b730ed26b730ed26b730ed26b73623c6d340ed26b73
  00d2191f50d2191f50d2191f50d2191f50d2191f50d2191f558887efd0d2191f5
-@@ -470,5 +460,26 @@
+@@ -470,5 +460,37 @@
  0253302722533027225330272253302722533027225330272bffe5a3e25330272
  0b826a9a4b826a9a4b826a9a4b826a9a4b826a9a4b826a9a487f664c2b826a9a4
  1000000000000000000000000000000000000002000000020d75e102f000000e1
@@ -560,13 +480,24 @@
 +01238bd4d3dcd2cae769eb19c6531d39f000000c81afa92bede78c8fa626169ab
 +0a12265c806cbf85a9a89196faf964a13000000ff500d9c64bbee3b12ba0420bc
 +1000000000000000000000000000000000000000b0000000bb4ee1031000000e1
-+100000000000000000000000000000000000000000000000b97e91032000000e1
-+10000000d0000000d0000000b000001aa000001ef000000232b9e103300000be2
++0b1c9b79e04527d03e7e1347eee418cf660a7a7b7a867af81c5630eb95852340e
++050d58a7a885a4d1cc314c86e02918e152c139c195134adfa7069fb109ef06be9
++0c24dff4af1dd727bb1c01af4645c68b32c139c19baa34a38e2246d2eeb6f22d5
++0afbc92e0dab3671972564b4daeff4a2060a7a7b7957267190d1addebbb541b22
++0db933aed1f8f680ebc5a67a367fb8ac09cc930d318ebd7e0a694f6f1b0b6cbf3
++0c66ab30def2eafb4ea37be8c02f223763f8b1baae18cc7b8fe93a20d90c0a0f3
++0678d764a2cf2b34459262df9f8e23c3560fc47fa6890868b987c769b8e9a2140
++084348bb74917ea77ceac1c0ff0a7157a863043d724a69fd50a652b4fbc003cde
++091fd3e7bc9dec31a2a8b666da53578c1fb314da069332f079cd3c6abb37ec841
++0419ddbab9879c997fa0ada2ccf99874e357d6f2e4b2fe095b91b3462781b0e13
++0f0b491ca8a01ca20640b2742e1c2190560a7a7b708f081efade9c982bdbd955a
++1000000000000000000000000000000000000000b0000000b97e91032000000e1
++10000000d0000000d0000000b000001b5000001ef000000232b9e103300000be2
 +0baae74927d3a8b99644ebd9742affb31800000009dafb721f4691051969bcb6f
 +002420a57f72aba97416511521ff58a4effffffff63623ab544d25af8efa03cb2
 +00aa1609e3cd6a48bc84f2e4d3da8925affffff9b26be800cf25aca0077cc4eea
 +00995e99fba535f0a18b54a28ee831864ffffff9c1bb8668a14766d31398ebf7c
 +100000000000000000000000000000000000000040000000b9ad01034000000e1
 +100000000000000000000000000000000000000000000000bab451035000000e1
-+10000000d0000000e0000000b000001ae000002050000002570a3103600000be2
++10000000d0000000e0000000b000001b9000002050000002570a3103600000be2
  80000000000000000000000000000000000000000000000000000000000000000

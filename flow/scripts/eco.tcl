@@ -26,9 +26,11 @@ source flow/scripts/eco_edits.tcl
 # The base's own SPEF is read, because extraction in this session would drop
 # the router's patches, and the detailed route below then breaks on nets that
 # the ECO never touched. Unchanged nets keep these figures through the
-# repair, and a net that the ECO changes is estimated again from its global
-# route. Global-route estimates of the whole routed base read about 200 ps
-# optimistic on the stall-driven enables.
+# repair. A net that the ECO creates has none, and the resizer takes it as
+# a wire of no length (EST-0027), so the repair works with a setup margin
+# and the extraction after routing judges the result. Global-route estimates
+# of the whole routed base read about 200 ps optimistic on the stall-driven
+# enables, so they are not used here.
 set base_spef [file rootname $::env(ECO_BASE)].spef
 read_spef -corner slow $base_spef
 read_spef -corner fast $base_spef
@@ -44,6 +46,7 @@ set before [snapshot]
 global_route -start_incremental
 index_names
 eco${eco}_edits
+split_slow_scan_enable_loads 40
 legalize $eco_added
 hook_up_flops
 global_connect

@@ -378,6 +378,63 @@ proc hook_up_flops {} {
   }
 }
 
+# SCAN ENABLE SLEW
+# The full reroute of an ECO moved the far end of one scan enable net by
+# 39 ps at FF in the first ECO on run 06's base (294 to 333 ps), past the
+# libraries' 320 ps limit. Loads of the scan enable tree that read within the
+# reserve of that limit at either corner, in the extraction of the revision
+# before, are moved behind a buffer of their own, placed among them.
+set max_slew_ps 320
+
+proc scan_enable_tree {} {
+  global block
+  set nets {}
+  set queue [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend queue [driven_net [$iterm getInst]]
+      }
+    }
+  }
+  return $nets
+}
+
+proc split_slow_scan_enable_loads {reserve_ps} {
+  global max_slew_ps
+  set buffers {}
+  foreach net [scan_enable_tree] {
+    set slow {}
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew > $max_slew_ps - $reserve_ps} {
+        lappend slow $iterm
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {[llength $slow] == 0} {
+      continue
+    }
+    set buffered [new_net]
+    foreach iterm $slow {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    set buffer [add_cell BUFx12f_ASAP7_75t_L [dict create A $net Y $buffered]]
+    place_near_loads $buffer
+    lappend buffers $buffer
+    puts [format "Scan enable net %s: %d loads up to %.1f ps moved behind %s" [plain [$net getName]] \
+      [llength $slow] $worst [plain [$buffer getName]]]
+  }
+  return $buffers
+}
+
 # CHANGES
 proc snapshot {} {
   global block
@@ -583,14 +640,6 @@ proc eco2_edits {} {
   set terms 0
   for {set lane 0} {[llength [flops_matching "^[literal "g_lane\[$lane\].u_lane/"]"]] > 0} {incr lane} {
     set lane_path "g_lane\[$lane\].u_lane"
-    set coded {}
-    for {set column 0} {$column < 8} {incr column} {
-      set flop [flops_matching "^[literal "$lane_path/input_tag\[$column\]"]\\$"]
-      if {[llength $flop] != 1} {
-        error "$lane_path has [llength $flop] flops for input_tag\[$column\]"
-      }
-      lappend coded [pin_net $flop QN]
-    }
     for {set term 0} {[llength [flops_matching "^[literal "$lane_path/g_term\[$term\].u_term/low_bound\[31\]"]"]] > 0} {incr term} {
       set term_path "$lane_path/g_term\[$term\].u_term"
       set pattern "^[literal $term_path]/"
@@ -601,18 +650,11 @@ proc eco2_edits {} {
       if {$high eq "" || $operand eq "" || $equality eq ""} {
         error "$term_path lacks a bound, operand or equality flop"
       }
-      set selects {}
-      for {set column 0} {$column < 8} {incr column} {
-        set flop [flops_matching "${pattern}column_select\\\[$column\\\]\\$"]
-        if {[llength $flop] != 1} {
-          error "$term_path has [llength $flop] flops for column_select\[$column\]"
-        }
-        lappend selects [pin_net $flop QN]
-      }
       set peers [flops_matching "${pattern}(low_bound|high_bound|column_select|equality|negate)"]
 
       # Slot bit 67, found behind any buffers, gives the column of bit 69.
-      set equality_bit [plain [[unbuffered [pin_net $equality D]] getName]]
+      set equality_net [unbuffered [pin_net $equality D]]
+      set equality_bit [plain [$equality_net getName]]
       if {![regexp "^[literal $lane_path]/input_columns\\\[(\\d+)\\\]$" $equality_bit -> column]} {
         error "$term_path/equality is loaded from $equality_bit, not from the lane input columns"
       }
@@ -624,28 +666,13 @@ proc eco2_edits {} {
       }
       set slot_complement [pin_net [$slot_driver getInst] A]
 
+      # Sign flop, loaded with the complement of signed and not equality
       set name [string range [$low getName] 0 [string last / [$low getName]]]
-      set signed [new_net]
-      set sign [add_cell SDFHx1_ASAP7_75t_L [dict create D $slot_complement QN $signed] "${name}signed_compare_n\$_DFF_P_"]
-      lappend new_flops $sign $peers
-
-      # Gating
-      set sums {}
-      foreach select $selects tag $coded {
-        lappend sums $select $tag
-      }
-      set first [new_net]
-      set second [new_net]
-      set third [new_net]
+      set load [new_net]
       set flip [new_net]
-      set gates [list \
-        [add_cell OA222x2_ASAP7_75t_L [dict create A1 [lindex $sums 0] A2 [lindex $sums 1] B1 [lindex $sums 2] \
-          B2 [lindex $sums 3] C1 [lindex $sums 4] C2 [lindex $sums 5] Y $first]] \
-        [add_cell OA222x2_ASAP7_75t_L [dict create A1 [lindex $sums 6] A2 [lindex $sums 7] B1 [lindex $sums 8] \
-          B2 [lindex $sums 9] C1 [lindex $sums 10] C2 [lindex $sums 11] Y $second]] \
-        [add_cell OA221x2_ASAP7_75t_L [dict create A1 [lindex $sums 12] A2 [lindex $sums 13] B1 [lindex $sums 14] \
-          B2 [lindex $sums 15] C [pin_net $equality QN] Y $third]] \
-        [add_cell AND4x1_ASAP7_75t_L [dict create A $first B $second C $third D $signed Y $flip]]]
+      set sign [add_cell SDFHx1_ASAP7_75t_L [dict create D $load QN $flip] "${name}signed_compare_n\$_DFF_P_"]
+      set gate [add_cell OR2x2_ASAP7_75t_L [dict create A $slot_complement B $equality_net Y $load]]
+      lappend new_flops $sign $peers
 
       set flips {}
       foreach flop [list $operand $low $high] {
@@ -653,7 +680,7 @@ proc eco2_edits {} {
         set raw [detach_driver [$flop findITerm QN]]
         lappend flips [add_cell XOR2x1_ASAP7_75t_L [dict create A $raw B $flip Y $tree]]
       }
-      foreach cell [concat $flips [lreverse $gates] [list $sign]] {
+      foreach cell [concat $flips [list $sign $gate]] {
         place_near_loads $cell
       }
       lappend flip_gates {*}$flips
@@ -686,9 +713,9 @@ proc clock_net {net} {
   return 0
 }
 
-# The nets that the ECO changes are estimated from their global routes, which
-# read about 30 ps optimistic on the stall-driven enables against extraction
-# after routing, so setup is repaired with that margin.
+# The nets that the ECO creates carry no parasitics in the repair, which read
+# about 30 ps optimistic on the stall-driven enables against extraction after
+# routing, so setup is repaired with that margin.
 set eco_setup_margin 30
 
 proc repair_eco_cells {cells} {
