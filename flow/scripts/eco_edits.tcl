@@ -435,6 +435,77 @@ proc split_slow_scan_enable_loads {reserve_ps} {
   return $buffers
 }
 
+# NEAR-LIMIT NETS
+# The reroute moves an ordinary net's slew too: one splitter net went from
+# 301.8 to 325.0 ps at SS in the first ECO on run 06's base, behind a driver
+# that was already SLVT. The driver of each net whose loads read within the
+# reserve of the limit at either corner, in the extraction of the revision
+# before, takes the next drive strength of its own function and threshold
+# before the reroute. Scan flops keep their size, and a cell with no larger
+# size is left to the threshold swaps after routing.
+proc slow_load_pins {limit_ps} {
+  global max_slew_ps
+  set_max_transition $limit_ps [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set_max_transition $max_slew_ps [current_design]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc larger_master {master} {
+  global db
+  if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_(L|SL)$} [$master getName] -> stem drive suffix vt]} {
+    return NULL
+  }
+  foreach larger {2 3 4 5 6 8} {
+    if {$larger <= $drive} {
+      continue
+    }
+    set candidate [$db findMaster "${stem}x${larger}${suffix}_ASAP7_75t_$vt"]
+    if {$candidate ne "NULL" && [$candidate getSite] eq [$master getSite]} {
+      return $candidate
+    }
+  }
+  return NULL
+}
+
+proc strengthen_slow_drivers {reserve_ps} {
+  global max_slew_ps eco_added
+  set drivers {}
+  foreach name [slow_load_pins [expr {$max_slew_ps - $reserve_ps}]] {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      continue
+    }
+    dict set drivers [$driver getInst] [$net getName]
+  }
+  set resized 0
+  set kept 0
+  dict for {inst net} $drivers {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [lsearch -exact $eco_added $inst] >= 0} {
+      incr kept
+      continue
+    }
+    set larger [larger_master $master]
+    if {$larger eq "NULL"} {
+      incr kept
+      continue
+    }
+    $inst swapMaster $larger
+    lappend eco_added $inst
+    incr resized
+  }
+  puts "Nets within $reserve_ps ps of the slew limit: [dict size $drivers], drivers resized $resized, left $kept"
+}
+
 # CHANGES
 proc snapshot {} {
   global block
