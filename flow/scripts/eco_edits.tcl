@@ -322,28 +322,13 @@ proc legalize {movable} {
 
 # NEW FLOPS
 # Each new flop takes the clock leaf of the nearest of its clock peers, so no
-# clock buffer is added, and goes into the scan chain ahead of the nearest
-# flop on the same clock port. Its scan enable comes from the first net up
-# the peer's scan enable tree that drives no SE pin, because rerouting a net
-# that does left an unchanged flop's SE pin, which lies along the M2 rail,
-# without an access point (DRT-1231). Sign-off holds scan_en constant.
-proc scan_enable_source {net} {
-  while {1} {
-    set loads_se 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
-        set loads_se 1
-        break
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {!$loads_se || $driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-      return $net
-    }
-    set net [pin_net [$driver getInst] A]
-  }
-}
-
+# clock buffer is added, goes into the scan chain ahead of the nearest flop
+# on the same clock port, and takes its peer's scan enable net. Taken from
+# higher up the scan enable tree, the enable reached the new flops early, and
+# hold repair with scan_en free strung BUFx2 cells across the lane to them,
+# which left 15 SE pins at up to 527 ps of slew at SS on a trial of the second
+# ECO. The whole design is routed again, so a net that drives SE pins can be
+# changed here (see R3-5).
 set new_flops {}
 
 proc hook_up_flops {} {
@@ -358,7 +343,7 @@ proc hook_up_flops {} {
   foreach {flop peers} $new_flops {
     set peer [nearest $flop $peers]
     [$flop findITerm CLK] connect [pin_net $peer CLK]
-    [$flop findITerm SE] connect [scan_enable_source [pin_net $peer SE]]
+    [$flop findITerm SE] connect [pin_net $peer SE]
     set port [clock_port [$flop findITerm CLK]]
     set candidates {}
     foreach other $chained {
