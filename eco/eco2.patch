@@ -101,18 +101,22 @@
    end
  
    // COLUMN SELECT
-@@ -72,9 +70,26 @@
+@@ -72,12 +70,31 @@
    logic in_range;
    logic masked_equal;
  
 -  assign above_low = (value[31] & !low_bound[31])
+-                     | ((value[31] == low_bound[31]) & !greater(low_bound[30:0], value[30:0]));
+-  assign below_high = (!value[31] & high_bound[31])
+-                      | ((value[31] == high_bound[31]) & !greater(value[30:0], high_bound[30:0]));
 +  // SIGN
 +  // A signed range compare inverts bit 31 on both sides, which maps two's
 +  // complement order onto unsigned order. A code is zero-extended, so it is
-+  // never negative, and code bounds give the unsigned result unchanged. The
-+  // bit is stored inverted, like the operand, so that the scan flop's
-+  // inverting output gives it, and is held clear for masked equality, so that
-+  // the inversion can sit on the register outputs without touching the mask.
++  // never negative, and code bounds give the unsigned result unchanged. Bit 31
++  // is inverted wherever it is used, so that the inversion can sit on the
++  // register outputs, and the signed bit is held clear for masked equality,
++  // so that its mask keeps bit 31. The bit is stored inverted, like the
++  // operand, so that the scan flop's inverting output gives it.
 +  logic signed_range;
 +  logic value_sign;
 +  logic low_sign;
@@ -124,12 +128,16 @@
 +  assign high_sign = high_bound[31] ^ signed_range;
 +
 +  assign above_low = (value_sign & !low_sign)
-                      | ((value[31] == low_bound[31]) & !greater(low_bound[30:0], value[30:0]));
--  assign below_high = (!value[31] & high_bound[31])
++                     | ((value_sign == low_sign) & !greater(low_bound[30:0], value[30:0]));
 +  assign below_high = (!value_sign & high_sign)
-                       | ((value[31] == high_bound[31]) & !greater(value[30:0], high_bound[30:0]));
++                      | ((value_sign == high_sign) & !greater(value[30:0], high_bound[30:0]));
    assign in_range = above_low & below_high;
-   assign masked_equal = ((value ^ low_bound) & high_bound) == 32'd0;
+-  assign masked_equal = ((value ^ low_bound) & high_bound) == 32'd0;
++  assign masked_equal = (({value_sign, value[30:0]} ^ {low_sign, low_bound[30:0]})
++                         & {high_sign, high_bound[30:0]}) == 32'd0;
+ 
+   // The lane applies the negate bit, folded into its product masks.
+   assign match = equality ? masked_equal : in_range;
 --- a/tb/pfe_tb_model.svh
 +++ b/tb/pfe_tb_model.svh
 @@ -118,6 +118,8 @@
