@@ -243,19 +243,23 @@ $(E1)/1_synth.v $(E2)/1_synth.v: %/1_synth.v: %/1_synth.hash %/design.json
 
 # The threshold swaps of the base close the last misses, and the change count
 # runs again on the written database, which is removed if it is over the
-# limits so that make never takes it as built.
+# limits so that make never takes it as built. The ECO stages run at 7
+# threads, as the revisions of run 07 were built, because routing repeats
+# exactly only at a fixed count.
+ECO_THREADS := 7
+ECO_OPENROAD := THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS)
 $(E1)/6_final.odb: $(E1)/eco.hash
-	ECO=1 ECO_BASE=$(ECO1_BASE) BUILD_DIR=$(E1) $(OPENROAD) flow/scripts/eco.tcl > $(E1)/eco.log 2>&1 \
+	ECO=1 ECO_BASE=$(ECO1_BASE) BUILD_DIR=$(E1) $(ECO_OPENROAD) flow/scripts/eco.tcl > $(E1)/eco.log 2>&1 \
 	  || (tail -20 $(E1)/eco.log; exit 1)
-	BUILD_DIR=$(E1) $(OPENROAD) flow/scripts/8_swap.tcl > $(E1)/8_swap.log 2>&1 \
+	BUILD_DIR=$(E1) $(ECO_OPENROAD) flow/scripts/8_swap.tcl > $(E1)/8_swap.log 2>&1 \
 	  || (tail -20 $(E1)/8_swap.log; exit 1)
 	openroad -exit -no_init -python tools/eco_changes.py $(ECO1_BASE) $@ > $(E1)/eco_changes.log 2>&1 \
 	  || (cat $(E1)/eco_changes.log; rm -f $@; exit 1)
 
 $(E2)/6_final.odb: $(E2)/eco.hash
-	ECO=2 ECO_BASE=$(ECO2_BASE) BUILD_DIR=$(E2) $(OPENROAD) flow/scripts/eco.tcl > $(E2)/eco.log 2>&1 \
+	ECO=2 ECO_BASE=$(ECO2_BASE) BUILD_DIR=$(E2) $(ECO_OPENROAD) flow/scripts/eco.tcl > $(E2)/eco.log 2>&1 \
 	  || (tail -20 $(E2)/eco.log; exit 1)
-	BUILD_DIR=$(E2) $(OPENROAD) flow/scripts/8_swap.tcl > $(E2)/8_swap.log 2>&1 \
+	BUILD_DIR=$(E2) $(ECO_OPENROAD) flow/scripts/8_swap.tcl > $(E2)/8_swap.log 2>&1 \
 	  || (tail -20 $(E2)/8_swap.log; exit 1)
 	openroad -exit -no_init -python tools/eco_changes.py $(ECO2_BASE) $@ > $(E2)/eco_changes.log 2>&1 \
 	  || (cat $(E2)/eco_changes.log; rm -f $@; exit 1)

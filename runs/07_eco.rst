@@ -1,0 +1,133 @@
+Run 07: clean rebuild of the base, and both ECOs on it
+=====================================================
+
+This run rebuilt the frozen base from a clean checkout and signed it off,
+and then built both ECO revisions on it. It decided three changes: the ECO
+stage buffers slow scan enable loads and strengthens the drivers of nets near
+the slew limit before its reroute, and the second ECO drops the coded-column
+gating that had taken it over the 400-cell limit.
+
+Figures that touch the macros rest on their typical-only views and are
+estimates. Every flow stage ran at a fixed thread count: 8 for the base,
+7 for the ECO stages.
+
+Clean rebuild of the base
+-------------------------
+
+``make gds`` ran in a fresh clone of commit 2547964 with an empty build
+folder. Every stage summary from placement to the final stage came out equal
+to run 06's, and so did the final netlist (the same MD5 sum). Sign-off of the
+rebuilt base with ``--record``, and our own scripts after it, ended::
+
+   SIGNOFF PASS pfe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.003514 hold_slack_ns=0.008451 ... die_aspect=1.6
+   own rc=0
+
+The recorded figures are run 06's to the last digit, so ``runs/signoff.csv``
+did not change. In the clone, sign-off found no locked limits beside the
+checkout and marked ``lock`` not applicable. In the project's own checkout,
+where it compares them, ``lock`` passes (run 06 and the ECO runs below).
+
+This rebuild covered the base only, through ``make gds``, sign-off and
+``tools/own_checks.sh``. The ECO revisions were built from the scripts of
+later commits, stage by stage, as described below, not by one ``make
+signoff``.
+
+First ECO
+---------
+
+Run 06 left the first ECO two pins of the scan enable tree at 333.0 ps of
+slew at FF, against the libraries' 320 ps. On the base those pins read
+293.9 ps. The ECO's full reroute changed that net's route, and the drop
+from its BUFx24 driver to the two far BUFx16f loads grew by 39 ps.
+
+The ECO stage now moves the loads of the scan enable tree that read within
+40 ps of the limit, in the extraction of the revision before, behind a
+BUFx12f of their own::
+
+   Scan enable net net929: 2 loads up to 293.9 ps moved behind eco1_cell_20
+
+That cleared the scan enable tree, but the reroute then took one splitter
+net of 13 loads from 301.8 ps to 325.0 ps at SS, with its driver already an
+SLVT NAND2x1, and seven pins stayed over the limit after the threshold swaps.
+Across all pins that read over 280 ps on the base, the reroute moved slew by
+-34 to +15 ps on ordinary nets. So the stage now also gives the driver of
+every net whose loads read within 25 ps of the limit the next drive strength
+of its own function and threshold, before the reroute::
+
+   Nets within 25 ps of the slew limit: 93, drivers resized 75, left 18
+
+The 18 left are scan flops, which keep their size, and cells that have no
+larger size in the library.
+
+With both steps (commit c74ad3e) the first ECO changed::
+
+   Changes from build/pfe/6_final.odb: added 15 removed 11 resized 95 moved 54, of 65634 standard cells
+   Router markers: 0
+   Slew: 1 drivers swapped, 0 drivers still over the limit
+   After the swaps: setup 5.5 ps in the functional mode, 1 cells swapped
+
+Its sign-off passed every check but one, which failed only because the
+pending row of run 06 no longer had anything under it
+(``nothing fails under the pending row pfe_eco1:electrical:slew/*``). The
+row was removed and the sign-off repeated with ``--record``.
+
+=================================== ============ ============ ============
+Figure                              ECO 1,       ECO 1,       ECO 1,
+                                    acca3f8      51e24d8      c74ad3e
+                                    (run 06)
+=================================== ============ ============ ============
+Cells added or resized, moved       18, 0        19, 0        111, 54
+Pins over the slew limit            2 at FF      7 at SS      0
+Worst slew (sign-off)               333.0 ps     325.0 ps     316.8 ps
+Setup WNS at SS (sign-off)          +11.7 ps     +10.2 ps     +5.5 ps
+Hold WNS (sign-off)                 +10.0 ps                  +9.4 ps
+Stall-driven enables (flow)         +21.4 ps                  +8.4 ps
+Clock slew at TT (sign-off)                                   40.5 ps
+Static IR drop, VDD and VSS                                   0.88%, 1.15%
+=================================== ============ ============ ============
+
+The 51e24d8 column comes from the flow's own extraction and swap stage, not
+from a sign-off run.
+
+Second ECO
+----------
+
+With the coded-column gating of design review R3-1, the second ECO needed
+eight cells a term, read -90.6 ps before its repair on the routed first ECO
+and went to 540 cells added or resized (run 06). The worst path started at a
+column select flop (129 ps to its output at a slew of 170 ps), passed the
+OA222 and AND4 of the gating and the new XOR, and only then reached the
+31-bit compare.
+
+The plan never had that gating. A code is zero-extended, so it is never
+negative, and with code bounds (0 to 255) both sides of a coded compare have
+bit 31 clear, so the inversion keeps their order. The interface specification
+now states that bounds of 2^31 or more on a coded column compare in two's
+complement when the signed bit is set. The sign flop holds signed and not
+masked equality, loaded through one OR2, and drives the three XORs from its
+inverting output, so a masked-equality term keeps its mask. That is five
+cells a term, 220 in all. The bench on the patched copy passes, with the two
+coded cases whose bounds lie outside the codes changed to the new definition
+and one unsigned coded case added.
+
+A trial on the first ECO of the intermediate commit 51e24d8 read::
+
+   Before repair: term_register_slack_ps 38.5 flip_path_slack_ps 39.6 flip_paths_failing 0
+   Changes from build/eco1/6_final.odb: added 278 removed 0 resized 0 moved 0, of 65638 standard cells
+
+RESULTS_ECO2
+
+What failed or was not checked
+------------------------------
+
+- One try of the first ECO was lost after 55 minutes of routing. Its script
+  was edited while the session ran, and OpenROAD read the changed file
+  partway through (``invalid command name "}"``). ECO runs now start from a
+  separate worktree of a fixed commit.
+- ``make signoff`` as one command (base and both ECOs from a clean
+  checkout) was not run. The base was rebuilt from a clean checkout; the
+  ECOs were built by their stage scripts on that base's database.
+- The second ECO's function differs from run 06's patch for a signed term on
+  a coded column with bounds outside the codes. That case is now defined,
+  not fixed.
