@@ -51,13 +51,13 @@ passes. Bench runs are named by their plusargs.
      - The first ECO's compare needed 150 to 200 ps against 80 ps held.
      - Qualify count registered beside the stall logic, free count decoded, 150 ps held on every stall-driven enable.
      - placed timing of the stall-driven enables and a trial of the first ECO
-     - closed at placement: with the qualify bits registered at the compactor and the stall copies placed beside the stall flop, the trial meets with +100 ps (run 04); run 03 had missed by 149 ps. After routing, +200.8 ps on the stall-driven enables of the signed-off base (run 06), and the first ECO's edits there read +34.5 ps before its repair
+     - closed at placement: with the qualify bits registered at the compactor and the stall copies placed beside the stall flop, the trial meets with +100 ps (run 04); run 03 had missed by 149 ps. After routing, +200.8 ps on the stall-driven enables of the signed-off base (run 06), and the first ECO's edits there read +34.5 ps before its repair. The first ECO revision signed off with +8.4 ps left on those enables (run 07, flow extraction)
    * - DR7
      - medium
      - The IR budget counted less macro power than sign-off charges.
      - Mesh and via stacks sized for Liberty power plus the specification's figures.
      - sign-off ir check
-     - open: 3.24% on VDD in the first whole sign-off run (run 02), with 5.66 mW per SRAM and 8.87 mW per FIFO slice
+     - closed: 3.24% on VDD in the first whole sign-off run (run 02); after the grid was strengthened, 0.88% on VDD and 1.15% on VSS on the base (run 06) and on both ECO revisions (run 07), with 5.66 mW per SRAM and 8.87 mW per FIFO slice
    * - DR8
      - medium
      - A macro clock pin on a shared leaf gave 71 to 80 ps of slew.
@@ -116,7 +116,7 @@ it then stood.
      - The second ECO's XOR on the comparators' bit-31 inputs had no timing reserve.
      - 40 ps of setup slack held on every lane output register, and a trial of the second ECO on the placed base.
      - placed timing of the lane output registers and the trial
-     - closed at placement: +72 ps on the qualify registers, and the trial second ECO keeps +29.8 ps (run 04). After routing, +81.5 ps from the sign bits to the qualify registers on the signed-off base (run 06). With the coded-column gating of R3-1 the second ECO read -90.6 ps before its repair, and the repair took it over the 400-cell limit. Without it, a trial on the routed first ECO read +39.0 ps on the qualify registers before repair, with 279 cells added and none resized or moved (run 07)
+     - closed at placement: +72 ps on the qualify registers, and the trial second ECO keeps +29.8 ps (run 04). After routing, +81.5 ps from the sign bits to the qualify registers on the signed-off base (run 06). With the coded-column gating of R3-1 the second ECO read -90.6 ps before its repair, and the repair took it over the 400-cell limit. Without it, the second ECO read +40.3 ps on the qualify registers before repair on the routed first ECO, changed 277 cells and signed off with +7.1 ps of setup (run 07): closed
 
 Later findings
 --------------
@@ -162,4 +162,4 @@ Later work raised the cases below, and each changed the design or the flow.
      - Routing only the changed nets after a post-route repair or an ECO stops on SE and SI pins of unchanged scan flops (DRT-1231), and once those nets are routed from nothing it leaves markers against unchanged wires (1,019 on run 06's repair, 178 on the first ECO on run 05's base).
      - The post-route repair and the ECO stage route the whole design again from the guides, the repair with 25 ps of setup and 15 ps of hold margin, and a threshold swap stage closes the last few picoseconds without moving a wire.
      - the post-route repair of run 06, the first ECO on run 05's base
-     - closed for the base and the first ECO (run 06, no marker). The second ECO has no database (over the 400-cell limit)
+     - closed: no marker on the base (run 06) or on either ECO revision (run 07)

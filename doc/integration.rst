@@ -8,10 +8,9 @@ controller's channel buses use to pass over it. M8 and M9 carry only its
 supply mesh, which is fed from its M9 pins. The page port and ``clk_core``
 are on the west edge and the host port and ``clk_host`` on the east edge.
 The block is closed flat in ASAP7 at 889 ps on ``clk_core`` and 1000 ps on
-``clk_host``. Three revisions are planned: the base and the two ECO
-revisions. The base and the first ECO revision exist as routed databases
-(run 06). The second ECO revision does not yet, because its change went over
-the specification's limit of 400 cells added or resized.
+``clk_host``. There are three revisions: the base and the two ECO
+revisions, each a routed database that passes sign-off (run 07). The second
+ECO revision is the final one.
 
 Hand-off views
 --------------
@@ -238,7 +237,7 @@ existing chains, so its lengths differ from the base.
      - ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
      - west
      - about 727 each
-     - 726 or 727 (run 06)
+     - 726 or 727 on the base (run 06), 718 to 734 after ECO 2 (run 07)
    * - 15
      - ``clk_host``
      - ``scan_in[15]``, ``scan_out[15]``

@@ -116,7 +116,67 @@ A trial on the first ECO of the intermediate commit 51e24d8 read::
    Before repair: term_register_slack_ps 38.5 flip_path_slack_ps 39.6 flip_paths_failing 0
    Changes from build/eco1/6_final.odb: added 278 removed 0 resized 0 moved 0, of 65638 standard cells
 
-RESULTS_ECO2
+Its sign-off found two more faults, both fixed before the final build:
+
+- 15 SE pins of the new flops at up to 527 ps of slew at SS. The new flops
+  took their scan enable from higher up the tree, where it arrives early, and
+  hold repair with ``scan_en`` free strung BUFx2 cells across the lane to
+  them. New flops now take their peer's own scan enable net (65212a4).
+- ``equiv`` and ``rtl`` found the qualify registers' next state different from
+  the RTL's. The checks leave the registers free, so they reach a state with
+  the signed bit and masked equality both set, which the program never
+  loads, and there the layout's XOR on the bound's bit 31 changes the mask
+  while the RTL kept it. The RTL now inverts bit 31 wherever the term uses it
+  (b9e1046). That changes no reachable behaviour, since the signed bit is
+  held clear for masked equality, and the bench passes again on the patched
+  copy.
+
+The final second ECO ran on the signed-off first ECO::
+
+   Nets within 25 ps of the slew limit: 25, drivers resized 8, left 17
+   Before repair: term_register_slack_ps 40.3 flip_path_slack_ps 40.3 flip_paths_failing 0
+   Changes from build/eco1/6_final.odb: added 267 removed 0 resized 10 moved 5, of 65638 standard cells
+   Router markers: 0
+   Slew: 0 drivers swapped, 0 drivers still over the limit
+   After the swaps: setup 7.1 ps in the functional mode, 0 cells swapped
+
+and its sign-off with ``--record`` ended::
+
+   SIGNOFF PASS pfe_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.007087 hold_slack_ns=0.009364 ... eco_cells_changed=277 eco_moved_pct=0.0075867
+
+The database was built from the scripts of 65212a4 with the first RTL form
+of the patch, and signed off against the netlist synthesized from the RTL of
+b9e1046. The layout edits read only register names from the synthesized
+netlist, and those are the same in both.
+
+=================================== ============ ============ ============
+Figure                              trial on     final        final
+                                    51e24d8's    (flow        (sign-off)
+                                    first ECO    extraction)
+=================================== ============ ============ ============
+Cells added, resized, moved         278, 5, 0    267, 10, 5   267, 10, 5
+Setup WNS at SS (functional)        +9.9 ps      +7.1 ps      +7.1 ps
+Hold WNS at FF                                   +9.4 ps      +9.4 ps
+Qualify registers (flow)                         +24.5 ps
+Pins over the slew limit            15 (SE)      0            0
+Worst slew at SS                    527 ps       319.7 ps     319.7 ps
+Clock slew at TT                                              38.6 ps
+Clock skew across clk_core at SS                              45.5 ps
+Static IR drop, VDD and VSS                                   0.88%, 1.15%
+Cells after routing, utilization                 65,905,      65,905,
+                                                 56.1%        56.1%
+=================================== ============ ============ ============
+
+Our own scripts pass on the final revision: clock slew at every pin of the
+tree in both modes, the macro power behind the IR figure, the floorplan with
+every macro where the first ECO put it, the change count, the SLVT share
+(1,110 of 65,905 cells, 1.7%), the scan shift through all 16 chains with the
+44 new flops (718 to 734 flops in each core chain, 319 in the host chain),
+and the latency and four-state runs on the patched RTL. ``make views`` was
+not run as one command, but its loop for each ECO revision was (the views
+and their check against the revision's own flat timing at SS, TT and FF), and
+both passed.
 
 What failed or was not checked
 ------------------------------
@@ -127,7 +187,24 @@ What failed or was not checked
   separate worktree of a fixed commit.
 - ``make signoff`` as one command (base and both ECOs from a clean
   checkout) was not run. The base was rebuilt from a clean checkout; the
-  ECOs were built by their stage scripts on that base's database.
+  ECOs were built by their stage scripts on that base's database, with the
+  Makefile's recipes run by hand at 7 threads, and the Makefile's ECO
+  recipes now pin that count. ``make eco2`` at a later commit rebuilds the
+  second ECO's stage, because its synthesized netlist changed with the RTL
+  patch; that rebuild was not run.
+- The ECO stage repairs with no parasitics on the nets that it creates
+  (EST-0027), so its figures before routing are optimistic there. Each
+  revision is judged on its own extraction after routing and by sign-off.
+- The flow's 7-thread ECO runs competed with other jobs on the machine, which
+  changes their duration but not their result.
 - The second ECO's function differs from run 06's patch for a signed term on
   a coded column with bounds outside the codes. That case is now defined,
   not fixed.
+
+Next
+----
+
+- Run ``make signoff`` as one command from a clean checkout, which rebuilds
+  both ECO revisions as well.
+- Keep slew margin on the base's nets at the post-route repair, so that an
+  ECO needs fewer driver changes before its reroute.

@@ -34,3 +34,22 @@ pfe_eco1,setup_slack_ns,0.005485
 pfe_eco1,synth_cells,55206
 pfe_eco1,timed_endpoints,46866
 pfe_eco1,wire_length_um,658153
+pfe_eco2,bench_burst_beats_per_kcycle,1000
+pfe_eco2,bench_page_beats_per_kcycle,1000
+pfe_eco2,bench_random_beats_per_kcycle,996.1
+pfe_eco2,cell_area_um2,10001.3
+pfe_eco2,core_area_um2,25111.1
+pfe_eco2,die_area_um2,26539
+pfe_eco2,die_aspect,1.6
+pfe_eco2,eco_cells_changed,277
+pfe_eco2,eco_moved_pct,0.00758668
+pfe_eco2,excepted_endpoints,96
+pfe_eco2,exceptions,16
+pfe_eco2,hold_slack_ns,0.009364
+pfe_eco2,max_delays_ns,0.889
+pfe_eco2,period_ns,0.889
+pfe_eco2,power_mw,108.066
+pfe_eco2,setup_slack_ns,0.007087
+pfe_eco2,synth_cells,55395
+pfe_eco2,timed_endpoints,47042
+pfe_eco2,wire_length_um,659999

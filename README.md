@@ -18,54 +18,48 @@ the four lanes, the page input and splitter, the record queue and compactor
 in the middle, the decoder and host FIFO logic around the four macro stacks,
 and the host strip on the east edge.
 
-**The base is signed off; the ECO revisions are not.** The RTL is frozen at
-bd2ad24. Its routed base of run 06 (flow of commit 46f89c8) ended
-`SIGNOFF PASS` on `signoff/pfe.toml`, recorded in `runs/signoff.csv`, and
-our own scripts pass on it (listed in runs/06_closure.rst). The base was
-built stage by stage in one build folder as the run record describes;
-`make signoff` from a clean checkout, which also builds both ECO revisions,
-has not been run.
+**Release 1.0: the base and both ECO revisions are signed off.** The RTL is
+frozen at bd2ad24. Its routed base (run 06, flow of commit 46f89c8) was
+rebuilt from a clean checkout in run 07 with an identical final netlist, and
+ended `SIGNOFF PASS` on `signoff/pfe.toml` again, with our own scripts
+passing. The first ECO revision (`make eco1`, run 07, commit c74ad3e) and the
+second, final one (`make eco2`, run 07, commit 65212a4 with the RTL patch of
+b9e1046) were each built on the routed database of the revision before and
+ended `SIGNOFF PASS` on `signoff/pfe_eco1.toml` and `signoff/pfe_eco2.toml`,
+with our own scripts passing. All three are recorded in `runs/signoff.csv`,
+and `signoff/pending` is empty. The two ECO revisions were built by their
+stage scripts, not by one `make signoff` from a clean checkout, which has not
+been run as a whole (see runs/07_eco.rst).
 
-The first ECO revision (`make eco1`, flow of commit acca3f8) was built on
-that base: 14 cells added and 4 threshold swaps, none moved, routed with no
-marker. Its sign-off on `signoff/pfe_eco1.toml` passes every check
-(equivalence with its patched RTL, the frozen ports, pins, outline and clock
-tree, both ECO goals, setup +11.7 ps, hold +10.0 ps) but one: two pins of
-the scan enable tree reach 333.0 ps of slew at FF against 320 ps, after the
-ECO's full reroute lengthened that net. Our own scripts pass on it. The
-second ECO (`make eco2`) stops at
-its own limit check on the routed first ECO with 540 cells added or resized
-against the specification's 400, so no second ECO database exists. Both
-misses stand in `signoff/pending` with their figures. There is therefore no
-release 1.0: the specification asks for the final ECO revision to pass
-sign-off as well.
-
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Base (run 06, rebuilt in run 07) | Final revision, ECO 2 (run 07) |
 | --- | --- | --- | --- |
-| Size | about 50,000 cells, 12 macros | 50,533 cells at synthesis (buffers and ties aside), `TERMS` = 11; 65,634 after routing with scan, tree and repair (fill and taps aside); 12 macros | 06, 46f89c8 |
-| Core clock, setup at SS, 5% OCV | 889 ps, WNS >= 0 | +3.5 ps (sign-off, func); 30 cells given their SLVT twin by the swap stage | 06, 46f89c8 |
-| Core clock, setup at TT, FF | 889 ps | +161.9 ps at TT, +232.2 ps at FF (sign-off) | 06, 46f89c8 |
-| Host port output, setup at SS | 1000 ps | +163.7 ps (sign-off) | 06, 46f89c8 |
-| Hold at SS, TT and FF | >= 0 | +10.8, +9.3 and +8.5 ps in both modes (sign-off) | 06, 46f89c8 |
-| Page port budget | 400 ps in and out | port skew 13.9 ps at SS against 44.5 ps; constrained and sdc checks pass | 06, 46f89c8 |
-| Host port budget | 500 ps in and out | port skew 7.8 ps at SS against 50 ps | 06, 46f89c8 |
-| Outline | 1.6:1, 46% at start | die 206.06 x 128.79 um (1.600:1, 26,539 um2), core 201.74 x 124.47 um, 46.0% at floorplan | 06, 46f89c8 |
-| Utilization after routing | | 56.0% | 06, 46f89c8 |
-| Pins | page west, host east | floorplan check passes | 06, 46f89c8 |
-| Signal layers | M1 to M7, one third of M7 free | 1,078 of 3,220 M7 tracks reserved (33.5%), no overflow, M7 8.5% used | 06, 46f89c8 |
-| SLVT share | at most 25% | 1.7% of cells after routing (1,098 of 65,634) | 06, 46f89c8 |
-| Static IR drop | 3% per rail | 1.15% on VSS, 0.88% on VDD (estimate: typical-only macro views) | 06, 46f89c8 |
-| Clock skew | about 60 ps across `clk_core` at SS | 46.1 ps (sign-off), 54.1 ps across all `clk_core` sinks on the flow's extraction | 06, 46f89c8 |
-| Clock slew at TT | 60 ps | 38.4 ps worst clock pin (sign-off) | 06, 46f89c8 |
-| Slew, capacitance | 320 ps, Liberty limits | no pin over at any corner, worst 319.8 ps at SS (sign-off) | 06, 46f89c8 |
-| DRC, LVS | no error beyond a stock block's | pass | 06, 46f89c8 |
-| Latency | at most 10 core cycles | 10 (worst case and workload maximum) | bench, bd2ad24 |
-| Throughput | 1000 beats per kcycle | 1000 (random selectivity: 978.4; after the first ECO: 996.1) | 06, 46f89c8; ECO bench, 8197f13 |
-| Bench, coverage, mutants | pass | pass, 100% lines and branches | 06, 46f89c8 |
-| First ECO reserve | >= 150 ps on stall-driven enables | +200.8 ps on the final base (flow extraction) | 06, 46f89c8 |
-| Second ECO reserve | 40 ps on term-fed registers | +81.5 ps from the sign bits to the qualify registers (flow extraction) | 06, 46f89c8 |
-| ECO cells | at most 400 added or resized, 2% moved | first ECO: 14 added and 4 swapped, 0 moved (sign-off goals pass); second ECO: 540 added or resized (352 of them its logic), over the limit | 06, acca3f8 |
-| First ECO revision | the same targets | sign-off passes but for slew at two scan enable pins at FF (333.0 ps against 320 ps); setup +11.7 ps, hold +10.0 ps | 06, acca3f8 |
+| Size | about 50,000 cells, 12 macros | 50,533 cells at synthesis (buffers and ties aside), `TERMS` = 11; 65,634 after routing (fill and taps aside); 12 macros | 65,905 after routing |
+| Core clock, setup at SS, 5% OCV | 889 ps, WNS >= 0 | +3.5 ps (sign-off, func) | +7.1 ps (sign-off, func) |
+| Core clock, setup at TT, FF | 889 ps | +161.9 ps at TT, +232.2 ps at FF | +163.2 ps at TT, +232.9 ps at FF |
+| Host port output, setup at SS | 1000 ps | +163.7 ps | +161.4 ps |
+| Hold at SS, TT and FF | >= 0 | +10.8, +9.3 and +8.5 ps in both modes | +11.8, +10.5 and +9.4 ps in both modes |
+| Page port budget | 400 ps in and out | port skew 13.9 ps at SS against 44.5 ps | port skew 13.5 ps at SS against 44.5 ps |
+| Host port budget | 500 ps in and out | port skew 7.8 ps at SS against 50 ps | port skew 8.1 ps at SS against 50 ps |
+| Outline | 1.6:1, 46% at start | die 206.06 x 128.79 um (1.600:1, 26,539 um2), core 201.74 x 124.47 um, 46.0% at floorplan | unchanged (frozen) |
+| Utilization after routing | | 56.0% | 56.1% |
+| Pins | page west, host east | floorplan check passes | unchanged (frozen), check passes |
+| Signal layers | M1 to M7, one third of M7 free | 1,078 of 3,220 M7 tracks reserved (33.5%), no overflow | unchanged |
+| SLVT share | at most 25% | 1.7% (1,098 of 65,634) | 1.7% (1,110 of 65,905) |
+| Static IR drop | 3% per rail | 1.15% on VSS, 0.88% on VDD (estimate: typical-only macro views) | 1.15% on VSS, 0.88% on VDD (estimate) |
+| Clock skew | about 60 ps across `clk_core` at SS | 46.1 ps (sign-off) | 45.5 ps (sign-off) |
+| Clock slew at TT | 60 ps | 38.4 ps worst clock pin | 38.6 ps worst clock pin |
+| Slew, capacitance | 320 ps, Liberty limits | no pin over at any corner, worst 319.8 ps at SS | no pin over at any corner, worst 319.7 ps at SS |
+| DRC, LVS | no error beyond a stock block's | pass | pass |
+| Latency | at most 10 core cycles | 10 (worst case and workload maximum) | 10 (on the patched RTL) |
+| Throughput | 1000 beats per kcycle | 1000 (random selectivity: 978.4) | 1000 (random selectivity: 996.1) |
+| Bench, coverage, mutants | pass | pass, 100% lines and branches | pass on the patched RTL |
+| ECO reserves | 150 ps on stall-driven enables, 40 ps on term-fed registers | +200.8 and +81.5 ps (flow extraction) | used by the ECOs: +8.4 ps on the stall-driven enables after ECO 1, +24.5 ps on the qualify registers after ECO 2 (flow extraction) |
+| ECO cells | at most 400 added or resized, 2% moved | | ECO 1: 111 changed (15 added, 95 resized), 54 moved (0.08%); ECO 2: 277 changed (267 added, 10 resized), 5 moved (0.01%) |
+| Equivalence | each ECO with its changed RTL | | pass for both ECOs |
+
+The first ECO revision met every target too: setup +5.5 ps, hold +9.4 ps,
+worst slew 316.8 ps at SS, clock slew 40.5 ps at TT, IR drop 1.15% and 0.88%
+(run 07, c74ad3e).
 
 Timing figures that touch the macros rest on their typical-only views and are
 estimates. The cell count of the specification (about 50,000) is compared
@@ -75,8 +69,11 @@ with synthesis; the locked limits hold the layout to a ceiling of twice that.
 
 The RTL is frozen at bd2ad24: 50,533 cells and 7,590 um2 of standard cells
 at synthesis and 3,932 um2 of macros. The die is drawn at 1.6:1 from the 46%
-starting utilization. The second ECO's patch was corrected after freeze
-(coded columns stay unsigned, design review R3-1); the base RTL is unchanged.
+starting utilization. The second ECO's patch changed twice after freeze: its
+coded-column gating was withdrawn to meet the 400-cell limit, so a signed
+term on a coded column with bounds outside the codes now compares in two's
+complement (design review R3-1), and its RTL inverts bit 31 wherever the term
+uses it, which the equivalence check needs. The base RTL is unchanged.
 
 ## Layout of the repository
 
