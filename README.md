@@ -18,11 +18,13 @@ the four lanes, the page input and splitter, the record queue and compactor
 in the middle, the decoder and host FIFO logic around the four macro stacks,
 and the host strip on the east edge.
 
-**Release 1.0: the base and both ECO revisions are signed off.** The RTL is
-frozen at bd2ad24. Its routed base (run 06, flow of commit 46f89c8) was
-rebuilt from a clean checkout in run 07 with an identical final netlist, and
-ended `SIGNOFF PASS` on `signoff/pfe.toml` again, with our own scripts
-passing. The first ECO revision (`make eco1`, run 07, commit c74ad3e) and the
+**Release 1.0 (commit a8370f3): the base and both ECO revisions are signed
+off.** The RTL is frozen at bd2ad24. Its routed base (run 06, flow of commit
+46f89c8) was rebuilt from a clean checkout of commit 2547964 in run 07 with
+an identical final netlist, and ended `SIGNOFF PASS` on `signoff/pfe.toml`
+again, with our own scripts passing (in the clone's folder, sign-off found
+no locked limits to compare and marked `lock` not applicable; in the
+project's checkout it passes). The first ECO revision (`make eco1`, run 07, commit c74ad3e) and the
 second, final one (`make eco2`, run 07, commit 65212a4 with the RTL patch of
 b9e1046) were each built on the routed database of the revision before and
 ended `SIGNOFF PASS` on `signoff/pfe_eco1.toml` and `signoff/pfe_eco2.toml`,
