@@ -145,6 +145,19 @@ and its sign-off with ``--record`` ended::
    SIGNOFF PASS pfe_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    figures: ... setup_slack_ns=0.007087 hold_slack_ns=0.009364 ... eco_cells_changed=277 eco_moved_pct=0.0075867
 
+Its worst paths and drops, as sign-off reported them::
+
+   setup/func/SS   0.007087 ns, u_compactor/free_at_least[1]$_SDFF_PP1_/QN to u_queue/g_entry[6].u_gate/u_icg/ENA
+   hold/func/FF    0.009364 ns, u_decoder/bypass[78]$_SDFF_PP0_/QN to g_lane[3].u_lane/g_term[8].u_term/value_n[20]$_DFF_P_/SI
+   output_setup/func/SS  0.16139 ns, u_fifo/host_data_n[50]$_DFFE_PP_/QN to host_tdata[50]
+   slew/func/SS    0 pins over; worst eco2_cell_110/A 0.3197 ns (at most 0.32)
+   drop/VDD        0.88171 % (at most 3), 6.17 mV at u_fifo/g_slice[3].u_ram/u_macro (183.514, 64.464)
+   drop/VSS        1.1479 % (at most 3), 8.04 mV at u_fifo/g_slice[2].u_ram/u_macro (168.124, 64.08)
+
+The worst setup path is the first ECO's stall compare into a queue entry's
+clock gate, not the second ECO's logic. The worst slew is at an input of one
+of the second ECO's XORs, within 0.3 ps of the limit.
+
 The database was built from the scripts of 65212a4 with the first RTL form
 of the patch, and signed off against the netlist synthesized from the RTL of
 b9e1046. The layout edits read only register names from the synthesized
