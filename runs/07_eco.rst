@@ -155,8 +155,9 @@ Its worst paths and drops, as sign-off reported them::
    drop/VSS        1.1479 % (at most 3), 8.04 mV at u_fifo/g_slice[2].u_ram/u_macro (168.124, 64.08)
 
 The worst setup path is the first ECO's stall compare into a queue entry's
-clock gate, not the second ECO's logic. The worst slew is at an input of one
-of the second ECO's XORs, within 0.3 ps of the limit.
+clock gate, not the second ECO's logic. The worst slew is at the input of
+one of the second ECO's OR2 gates, on the net of a slot bit, within 0.3 ps
+of the limit.
 
 The database was built from the scripts of 65212a4 with the first RTL form
 of the patch, and signed off against the netlist synthesized from the RTL of
