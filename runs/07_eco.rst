@@ -156,7 +156,7 @@ Its worst paths and drops, as sign-off reported them::
 
 The worst setup path is the first ECO's stall compare into a queue entry's
 clock gate, not the second ECO's logic. The worst slew is at the input of
-one of the second ECO's OR2 gates, on the net of a slot bit, within 0.3 ps
+one of the second ECO's OR2 gates, on the complement of slot bit 69, within 0.3 ps
 of the limit.
 
 The database was built from the scripts of 65212a4 with the first RTL form
