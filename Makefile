@@ -122,15 +122,33 @@ $(B)/6_final.gds: $(B)/6_final.odb flow/scripts/gds.py
 # behind the IR figure, the floorplan targets (for an ECO, the macros against
 # the revision before, and its change count), the SLVT share, the scan shift
 # through every chain, and the latency and four-state runs on its RTL.
-signoff: $(B)/6_final.gds $(E1)/6_final.gds $(E2)/6_final.gds
-	status=0; \
-	signoff run signoff/pfe.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/pfe || status=1; \
-	tools/own_checks.sh pfe $(B) || status=1; \
-	signoff run signoff/pfe_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/pfe_eco1 || status=1; \
-	tools/own_checks.sh pfe_eco1 $(E1) $(ECO1_BASE) || status=1; \
-	signoff run signoff/pfe_eco2.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/pfe_eco2 || status=1; \
-	tools/own_checks.sh pfe_eco2 $(E2) $(ECO2_BASE) || status=1; \
-	exit $$status
+# Each configuration is a target of its own, so that with make -j3 the base's
+# sign-off runs while the first ECO is built, and so on. A target writes its
+# verdict and never stops make, so every configuration is run; the last step
+# fails if any of them failed.
+SIGNOFF_CONFIGS := pfe pfe_eco1 pfe_eco2
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  verdict=$$(cat build/signoff/$$config.verdict 2>/dev/null || echo "no verdict"); \
+	  echo "$$config: $$verdict"; [ "$$verdict" = pass ] || status=1; \
+	done; exit $$status
+
+define signoff_config
+	mkdir -p build/signoff; rm -f build/signoff/$(1).verdict; verdict=pass; \
+	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(1) || verdict=fail; \
+	tools/own_checks.sh $(1) $(2) $(3) || verdict=fail; \
+	echo $$verdict > build/signoff/$(1).verdict
+endef
+
+signoff-pfe: $(B)/6_final.gds
+	$(call signoff_config,pfe,$(B),)
+
+signoff-pfe_eco1: $(E1)/6_final.gds
+	$(call signoff_config,pfe_eco1,$(E1),$(ECO1_BASE))
+
+signoff-pfe_eco2: $(E2)/6_final.gds
+	$(call signoff_config,pfe_eco2,$(E2),$(ECO2_BASE))
 
 # One revision alone: make signoff-one CONFIG=pfe_eco1 BUILD=build/eco1 BASE=build/pfe/6_final.odb
 .PHONY: signoff-one
@@ -176,12 +194,12 @@ check-floorplan-bad: $(B)/5_place.odb
 .PHONY: scan-shift trial-eco
 SCAN_NETLIST ?= $(B)/5_place.v
 scan-shift: $(SCAN_NETLIST)
-	mkdir -p build/dft
-	tools/scan_shift.sh $(SCAN_NETLIST) --break 7 > build/dft/cut.log 2>&1 & cut=$$!; \
+	mkdir -p $(dir $(SCAN_NETLIST))dft
+	tools/scan_shift.sh $(SCAN_NETLIST) --break 7 > $(dir $(SCAN_NETLIST))dft/cut.log 2>&1 & cut=$$!; \
 	tools/scan_shift.sh $(SCAN_NETLIST); status=$$?; \
 	wait $$cut; \
-	grep "FAIL" build/dft/cut.log; \
-	grep -q "^chain  7: .*FAIL$$" build/dft/cut/shift.log || { echo "SCAN SHIFT FAIL: the cut in chain 7 went unseen"; exit 1; }; \
+	grep "FAIL" $(dir $(SCAN_NETLIST))dft/cut.log; \
+	grep -q "^chain  7: .*FAIL$$" $(dir $(SCAN_NETLIST))dft/cut/shift.log || { echo "SCAN SHIFT FAIL: the cut in chain 7 went unseen"; exit 1; }; \
 	exit $$status
 
 # ECO 1 and ECO 2 as netlist edits on a copy of the placed base, timed at SS

@@ -10,8 +10,9 @@ while [ $# -gt 0 ]; do
     *) netlist="$1"; shift ;;
   esac
 done
-folder=build/dft/shift
-[ -n "$cut" ] && folder=build/dft/cut
+# Beside the netlist, so that the revisions' runs can go side by side.
+folder=$(dirname "$netlist")/dft/shift
+[ -n "$cut" ] && folder=$(dirname "$netlist")/dft/cut
 mkdir -p "$folder"
 export TMPDIR=/tmp
 if [ ! -f "$netlist" ]; then
