@@ -116,8 +116,9 @@ database in `build/pfe/` and reruns only when the content of its inputs
 changes. `make eco1` and `make eco2` build the ECO revisions from the routed
 database of the revision before. `make signoff` builds and signs off the base
 and both ECO revisions, each followed by our own scripts
-(`tools/own_checks.sh`), and `make signoff-one CONFIG=... BUILD=... BASE=...`
-does one revision. `make scan-shift` simulates the scan chains and
+(`tools/own_checks.sh`). With `make -j3 signoff` the sign-off of each
+revision runs while the next ECO is built (8 threads for sign-off and 7 for
+an ECO). `make signoff-one CONFIG=... BUILD=... BASE=...` does one revision. `make scan-shift` simulates the scan chains and
 `make trial-eco` times both ECOs on the placed base.
 `make eco-source` builds each ECO revision's patched source tree and
 `make eco-bench` runs its bench. `make views` writes and checks the hand-off
