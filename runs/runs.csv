@@ -20,3 +20,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 07_rebuild,2026-12-25,2547964 (clean checkout; RTL of bd2ad24),final (after swaps; sign-off),3.5,0.0,8.5,0,0,9954.9
 07_eco1,2026-12-25,c74ad3e (ECO 1 patch on bd2ad24),final (after swaps; sign-off),5.5,0.0,9.4,0,0,9954.7
 07_eco2,2026-12-25,65212a4 (ECO 2 patch of b9e1046 on bd2ad24),final (after swaps; sign-off),7.1,0.0,9.4,0,0,10001.3
+08_release,2026-12-25,8fb6e72 (clean checkout; RTL of bd2ad24),final (after swaps; sign-off),3.5,0.0,8.5,0,0,9954.9
+08_release_eco1,2026-12-25,8fb6e72 (clean checkout; ECO 1 patch on bd2ad24),final (after swaps; sign-off),5.5,0.0,9.4,0,0,9954.7
+08_release_eco2,2026-12-25,8fb6e72 (clean checkout; ECO 2 patch on bd2ad24),final (after swaps; sign-off),7.1,0.0,9.4,0,0,10001.3

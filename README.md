@@ -13,27 +13,23 @@ clock (`clk_host`).
 
 ![Routed base, cells coloured by unit](runs/pfe_final.png)
 
-The picture is the final base of run 06, with the cells coloured by unit:
+The picture is the final base of run 06, which run 08 rebuilt with the same
+figures, with the cells coloured by unit:
 the four lanes, the page input and splitter, the record queue and compactor
 in the middle, the decoder and host FIFO logic around the four macro stacks,
 and the host strip on the east edge.
 
-**Release 1.0 (commit a8370f3): the base and both ECO revisions are signed
-off.** The RTL is frozen at bd2ad24. Its routed base (run 06, flow of commit
-46f89c8) was rebuilt from a clean checkout of commit 2547964 in run 07 with
-an identical final netlist, and ended `SIGNOFF PASS` on `signoff/pfe.toml`
-again, with our own scripts passing (in the clone's folder, sign-off found
-no locked limits to compare and marked `lock` not applicable; in the
-project's checkout it passes). The first ECO revision (`make eco1`, run 07, commit c74ad3e) and the
-second, final one (`make eco2`, run 07, commit 65212a4 with the RTL patch of
-b9e1046) were each built on the routed database of the revision before and
-ended `SIGNOFF PASS` on `signoff/pfe_eco1.toml` and `signoff/pfe_eco2.toml`,
-with our own scripts passing. All three are recorded in `runs/signoff.csv`,
-and `signoff/pending` is empty. The two ECO revisions were built by their
-stage scripts, not by one `make signoff` from a clean checkout, which has not
-been run as a whole (see runs/07_eco.rst).
+**Release 1.0 (built from commit 8fb6e72): the base and both ECO revisions
+are signed off.** One `make -j3 signoff SIGNOFF_ARGS=--record` from a clean
+checkout of that commit, with an empty build folder (run 08), rebuilt the frozen RTL of
+bd2ad24 to GDS, built the first ECO on the routed base and the second, final
+one on the routed first ECO, and ended `SIGNOFF PASS` on `signoff/pfe.toml`,
+`signoff/pfe_eco1.toml` and `signoff/pfe_eco2.toml`, with our own scripts
+passing after each. Its figures, recorded in `runs/signoff.csv`, are those of
+runs 06 and 07, in which the base and the ECO revisions were first closed.
+`signoff/pending` is empty.
 
-| Target | Specification | Base (run 06, rebuilt in run 07) | Final revision, ECO 2 (run 07) |
+| Target | Specification | Base (run 08, 8fb6e72) | Final revision, ECO 2 (run 08, 8fb6e72) |
 | --- | --- | --- | --- |
 | Size | about 50,000 cells, 12 macros | 50,533 cells at synthesis (buffers and ties aside), `TERMS` = 11; 65,634 after routing (fill and taps aside); 12 macros | 65,905 after routing |
 | Core clock, setup at SS, 5% OCV | 889 ps, WNS >= 0 | +3.5 ps (sign-off, func) | +7.1 ps (sign-off, func) |
@@ -61,7 +57,7 @@ been run as a whole (see runs/07_eco.rst).
 
 The first ECO revision met every target too: setup +5.5 ps, hold +9.4 ps,
 worst slew 316.8 ps at SS, clock slew 40.5 ps at TT, IR drop 1.15% and 0.88%
-(run 07, c74ad3e).
+(run 08, 8fb6e72).
 
 Timing figures that touch the macros rest on their typical-only views and are
 estimates. The cell count of the specification (about 50,000) is compared
@@ -107,7 +103,8 @@ It runs `signoff run signoff/pfe.toml --only lock,design,bench,coverage,mutants`
 the latency check and the four-state run, the flow through placement with
 its constraint, macro and supply checks, the floorplan and scan check and the
 SLVT count, `signoff run --early` on the placed database, and the bad inputs
-that our own checks must reject. A clean run took 21 minutes (commit 46d3d26).
+that our own checks must reject. A clean run of `.ci/run` with `THREADS=4`
+took 18 minutes beside another build (commit 8fb6e72, run 08).
 
 Flow stages: `make synth`, `make scan`, `make floorplan`, `make pdn`,
 `make place`, `make cts`, `make groute`, `make route`, `make repair`,
