@@ -936,6 +936,25 @@
     stimulus.push_status(0);
     drain("host reset between packets");
     report("host reset between packets", rows_before, errors_before);
+
+    // The host stops after a trailer while the FIFO fills with a write every
+    // core cycle. The reset makes the host fetch the untaken first row of the
+    // next packet again from the FIFO, so a write past the last free row shows.
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int i = 0; i < 2; i++) begin
+      for (int k = 0; k < 6; k++)
+        stimulus.push_page(stimulus.stride_schema(8'd0, random32()), 16, QUALIFY_ANY, 0);
+      wait_host_beats(5 + below(50));
+      stop_after_last = 1'b1;
+      wait (sink_stopped);
+      wait_page_blocked(300, "host reset at a packet end, FIFO full");
+      host_reset_pulse(RESET_ALONE, RESET_CYCLES, 0.3 + 0.4 * i);
+      sink_stopped = 1'b0;
+      stimulus.push_status(0);
+      drain("host reset at a packet end, FIFO full");
+    end
+    report("host reset at a packet end, FIFO full", rows_before, errors_before);
   endtask
 
   // BOTH RESETS
