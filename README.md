@@ -63,6 +63,43 @@ Timing figures that touch the macros rest on their typical-only views and are
 estimates. The cell count of the specification (about 50,000) is compared
 with synthesis; the locked limits hold the layout to a ceiling of twice that.
 
+## What sign-off leaves out
+
+`SIGNOFF PASS` came with these notes, the same on all three configurations
+of run 08. Run 09 drew more DRC windows and more mutants on the same
+databases, and ran bench, gate simulation, coverage and mutants of all three
+configurations again with the extended bench, all passing. The full sign-off
+has not been repeated since the bench change.
+
+- DRC checks a random fifth of the die (55 of its 273 windows of 10 um) in
+  each run. Run 09 drew eleven more sets on the final revision and eight on
+  the base, all clean. Together they reached 183 of the windows, nearly all
+  of the cell area west of the macro stacks. Windows over the stacks and the
+  east strip were seldom drawn and stay mostly unchecked.
+- ASAP7 has no LVS deck, so LVS traces the GDS's metal and vias to the cells'
+  pins and extracts no device. The macros have no layout and are taken as
+  their LEF pins, in DRC as well.
+- Equivalence compares with `scan_en` at 0 and leaves out `scan_out`. Our
+  scan shift simulation covers the chains. In the comparison of the final
+  netlist with the RTL, 8 of about 34,900 compare points (tag bits 8 and 9 of
+  the edge 2 and edge 3 registers of lanes 2 and 3) rest on 20,000 random
+  cycles and are not proved.
+- The static IR drop takes ideal supplies at the 13 M9 pin shapes of each
+  rail and activity from a simulation without cell delays, so glitch power
+  is left out.
+- The clearing of each port enable straight from its raw reset is a crossing
+  listed with its reason and not verified by the tool. Crossings inside the
+  register-file macro are not seen.
+- One mutant of the 30 drawn survives: a term that takes a program beat in
+  the first cycle of a core reset. It cannot be seen at the ports, because a
+  core reset clears the product masks, so no record qualifies until a whole
+  program has been loaded again, and that program's first payload beat
+  rewrites the term. Only the scan chains could show it. Run 09's second
+  draw found a FIFO fullness mutant that the bench missed, and the host reset
+  run was extended to catch it (27f443f). Its other survivor, an abort
+  trailer written in the first cycle of a core reset, is also invisible at
+  the ports, as the run record explains.
+
 ## Netlist freeze
 
 The RTL is frozen at bd2ad24: 50,533 cells and 7,590 um2 of standard cells
