@@ -140,8 +140,10 @@ It runs `signoff run signoff/pfe.toml --only lock,design,bench,coverage,mutants`
 the latency check and the four-state run, the flow through placement with
 its constraint, macro and supply checks, the floorplan and scan check and the
 SLVT count, `signoff run --early` on the placed database, and the bad inputs
-that our own checks must reject. A clean run of `.ci/run` with `THREADS=4`
-took 18 minutes beside another build (commit 8fb6e72, run 08).
+that our own checks must reject. A clean run of `.ci/run` with an empty home
+folder took 10.5 minutes with `THREADS=8` on an otherwise idle machine
+(commit 66550ff), and 18 minutes with `THREADS=4` beside another build
+(commit 8fb6e72, run 08).
 
 Flow stages: `make synth`, `make scan`, `make floorplan`, `make pdn`,
 `make place`, `make cts`, `make groute`, `make route`, `make repair`,
