@@ -91,10 +91,26 @@ The bench figures are unchanged (1000 beats per kcycle, 978.4 at random
 selectivity for the base and 996.1 after the first ECO). All twelve runs of
 the base bench take about 1 s together, and the host reset run 0.10 s.
 
+Full sign-off with the new bench
+--------------------------------
+
+The whole sign-off then ran again at f88e6c2, in a clone with a copy of run
+08's build folder and the locked limits beside it, one ``make signoff-one``
+a configuration at 5 threads each, so that every check read the new bench
+and run 08's unchanged databases. The ``record`` check, which ``--record``
+had left out in run 08, compared each run's main figures with
+``runs/signoff.csv`` and passed::
+
+   SIGNOFF PASS pfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pfe_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pfe_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Our own scripts passed after each configuration, as in run 08.
+
 What was not run
 ----------------
 
 - No layout was rebuilt. ``make signoff`` from a clean checkout ran last at
-  8fb6e72 (run 08), before the bench change, so the full sign-off has not
-  been repeated with this bench. Its layout checks do not read the bench.
+  8fb6e72 (run 08), before the bench change, and the full sign-off above
+  read that run's databases.
 - Mutant draws beyond seed 3 on the base and seed 2 on the ECOs.

@@ -68,8 +68,10 @@ with synthesis; the locked limits hold the layout to a ceiling of twice that.
 `SIGNOFF PASS` came with these notes, the same on all three configurations
 of run 08. Run 09 drew more DRC windows and more mutants on the same
 databases, and ran bench, gate simulation, coverage and mutants of all three
-configurations again with the extended bench, all passing. The full sign-off
-has not been repeated since the bench change.
+configurations again with the extended bench, all passing. With that bench,
+the whole sign-off then ran again on run 08's databases at commit f88e6c2
+and ended `SIGNOFF PASS` on all three configurations, its figures within 2%
+of `runs/signoff.csv`, with our own scripts passing.
 
 - DRC checks a random fifth of the die (55 of its 273 windows of 10 um) in
   each run. Run 09 drew eleven more sets on the final revision and eight on
