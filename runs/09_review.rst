@@ -12,19 +12,36 @@ again with it.
 DRC
 ---
 
-``signoff run ... --only drc --seed N`` ran with seeds 2 to 12 on the final
+``signoff run ... --only drc --seed N`` ran with seeds 2 to 30 on the final
 revision (``pfe_eco2``) and 2 to 9 on the base, 55 windows of 10 um each.
 Every draw passed::
 
    PASS  drc          3 of 3 items passed, 424 s
          note: the deck ran on 55 of the die's 273 windows; --seed draws others
 
-With the sign-off run's own draw, the final revision has had twelve draws
-and the base nine. By the position of each window's contents, the twelve
-covered 183 of the 273 windows (the base's nine, 175). They cover nearly all
-of the standard-cell area west of the macro stacks. The windows that no draw
-reached lie mostly over the macro stacks and the east strip, which the
-sampler seldom takes, so those stay unchecked.
+With the sign-off run's own draw, the final revision has had thirty draws
+and the base nine. By the position of each window's contents, the first
+twelve draws on the final revision covered 183 of the 273 windows, and all
+thirty covered 210 (the base's nine, 175). They cover nearly all of the
+standard-cell area west of the macro stacks. The windows that no draw
+reached lie mostly over the eastern macro stacks and the east strip, which
+the sampler seldom takes, so those stay unchecked. Map of the final
+revision's windows after thirty draws, north at the top and west at the
+left (``#`` drawn at least once)::
+
+   #.#.########........#
+   ################..#.#
+   #####.##########....#
+   ###############......
+   ################.#...
+   #################.###
+   ###############.#####
+   ##################.#.
+   ###########.#..###.##
+   ##################...
+   ########.#####.#.....
+   #.#..#########....#..
+   #.#.##########..#....
 
 Mutants
 -------

@@ -74,10 +74,11 @@ and ended `SIGNOFF PASS` on all three configurations, its figures within 2%
 of `runs/signoff.csv`, with our own scripts passing.
 
 - DRC checks a random fifth of the die (55 of its 273 windows of 10 um) in
-  each run. Run 09 drew eleven more sets on the final revision and eight on
-  the base, all clean. Together they reached 183 of the windows, nearly all
-  of the cell area west of the macro stacks. Windows over the stacks and the
-  east strip were seldom drawn and stay mostly unchecked.
+  each run. Run 09 drew 29 more sets on the final revision and eight on the
+  base, all clean. On the final revision they reached 210 of the windows,
+  nearly all of the cell area west of the macro stacks. Windows over the
+  eastern stacks and the east strip were seldom drawn, and 63 windows stay
+  unchecked.
 - ASAP7 has no LVS deck, so LVS traces the GDS's metal and vias to the cells'
   pins and extracts no device. The macros have no layout and are taken as
   their LEF pins, in DRC as well.
