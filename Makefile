@@ -232,7 +232,8 @@ image: $(B)/5_place.odb
 # ECO 2 the first ECO. Each stage reruns only when the hash of its inputs
 # changes.
 .PHONY: eco1 eco2 check-eco-changes-bad
-ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_edits.tcl flow/scripts/scan_procs.tcl $(MARGIN_SCRIPTS) \
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_edits.tcl flow/scripts/scan_procs.tcl flow/scripts/route_procs.tcl \
+  flow/scripts/eco_route.sh flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl flow/scripts/eco_final.tcl $(MARGIN_SCRIPTS) \
   tools/eco_changes.py $(PLATFORM)
 
 eco1: $(E1)/6_final.gds
@@ -276,6 +277,10 @@ ECO_OPENROAD := THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_TH
 $(E1)/6_final.odb: $(E1)/eco.hash
 	ECO=1 ECO_BASE=$(ECO1_BASE) BUILD_DIR=$(E1) $(ECO_OPENROAD) flow/scripts/eco.tcl > $(E1)/eco.log 2>&1 \
 	  || (tail -20 $(E1)/eco.log; exit 1)
+	BUILD_DIR=$(E1) THREADS=$(ECO_THREADS) flow/scripts/eco_route.sh $(E1) $(E1)/eco_edits.odb $(E1)/eco_route.odb \
+	  > $(E1)/eco_route.log 2>&1 || (cat $(E1)/eco_route.log; exit 1)
+	ECO=1 BUILD_DIR=$(E1) $(ECO_OPENROAD) flow/scripts/eco_final.tcl > $(E1)/eco_final.log 2>&1 \
+	  || (tail -20 $(E1)/eco_final.log; exit 1)
 	BUILD_DIR=$(E1) $(ECO_OPENROAD) flow/scripts/8_slew.tcl > $(E1)/8_slew.log 2>&1 \
 	  || (tail -20 $(E1)/8_slew.log; exit 1)
 	BUILD_DIR=$(E1) $(ECO_OPENROAD) flow/scripts/8_swap.tcl > $(E1)/8_swap.log 2>&1 \
@@ -286,6 +291,10 @@ $(E1)/6_final.odb: $(E1)/eco.hash
 $(E2)/6_final.odb: $(E2)/eco.hash
 	ECO=2 ECO_BASE=$(ECO2_BASE) BUILD_DIR=$(E2) $(ECO_OPENROAD) flow/scripts/eco.tcl > $(E2)/eco.log 2>&1 \
 	  || (tail -20 $(E2)/eco.log; exit 1)
+	BUILD_DIR=$(E2) THREADS=$(ECO_THREADS) flow/scripts/eco_route.sh $(E2) $(E2)/eco_edits.odb $(E2)/eco_route.odb \
+	  > $(E2)/eco_route.log 2>&1 || (cat $(E2)/eco_route.log; exit 1)
+	ECO=2 BUILD_DIR=$(E2) $(ECO_OPENROAD) flow/scripts/eco_final.tcl > $(E2)/eco_final.log 2>&1 \
+	  || (tail -20 $(E2)/eco_final.log; exit 1)
 	BUILD_DIR=$(E2) $(ECO_OPENROAD) flow/scripts/8_slew.tcl > $(E2)/8_slew.log 2>&1 \
 	  || (tail -20 $(E2)/8_slew.log; exit 1)
 	BUILD_DIR=$(E2) $(ECO_OPENROAD) flow/scripts/8_swap.tcl > $(E2)/8_swap.log 2>&1 \

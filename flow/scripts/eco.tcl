@@ -21,6 +21,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 source flow/scripts/scan_procs.tcl
 source flow/scripts/eco_edits.tcl
+source flow/scripts/route_procs.tcl
 
 # EXTRACTED PARASITICS
 # The base's own SPEF is read, because extraction in this session would drop
@@ -39,6 +40,7 @@ read_spef -corner fast $base_spef
 # Fillers come out first, so that they count neither as moved nor as removed.
 remove_fillers
 set before [snapshot]
+set signatures [net_signatures]
 
 # LOGIC EDITS
 # The new cells are legalized with every other cell locked, and new flops
@@ -84,81 +86,14 @@ if {[dict get $counts added] + [dict get $counts resized] > 400
   error "ECO $eco is over the limits: $counts"
 }
 
-# WIRES
-# The ECO is routed again from the guides, which global routing has updated
-# for the changed nets, with every signal wire taken off first. Routing only
-# the changed nets failed on this design: the router stopped on SE pins of
-# unchanged flops whose nets kept their wires (DRT-1231), and once those nets
-# were routed from nothing, the first ECO on run 05's base kept 178 markers
-# against unchanged wires through 64 passes and two more rounds that routed
-# every net beside a marker again.
-set rerouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "Wires taken off: $rerouted nets"
-
-# DETAILED ROUTE
-set drc_report $build_dir/eco.drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
-
-# ANTENNAS
-# Rerouted long nets can break the antenna rules again, so repair and route
-# are repeated until they hold.
-for {set round 0} {[set antenna_nets [check_antennas -report_file $build_dir/eco.antenna.rpt]] > 0} {incr round} {
-  if {$round == 3} {
-    error "$antenna_nets nets break the antenna rules after $round repairs"
-  }
-  repair_antennas -iterations 3
-  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
-}
-
-set markers 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-puts "Router markers: $markers"
-if {![design_is_routed]} {
-  write_db $build_dir/eco.failed.odb
-  error "unrouted nets remain"
-}
-
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# FINAL FILES
-# The database and DEF are written before extraction, which would drop the
-# router's patches.
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-
-# EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/6_final.spef
-read_spef -corner slow $build_dir/6_final.spef
-read_spef -corner fast $build_dir/6_final.spef
-source flow/scripts/stage_reports.tcl
-stage_reports 6_final
-
-set figures [eco_figures $build_dir/eco.rpt]
-set handle [open $build_dir/6_final.summary a]
-puts $handle "eco $eco"
-puts $handle [exec cat $build_dir/eco.summary]
+# HAND-OFF TO ROUTING
+# The edited database goes to the routing stage with the nets whose pins
+# changed, the cells that changed, and the gates that the ECO's figures are
+# taken through.
+write_names $build_dir/eco_route.nets [changed_nets $signatures]
+write_names $build_dir/eco_route.cells [changed_cells $before]
+write_names $build_dir/eco_figure_gates [expr {$eco == 1 ? $stall_drivers : $flip_gates}]
+set handle [open $build_dir/eco.summary a]
 puts $handle "eco_repair_cells [llength $repair_cells]"
-puts $handle "nets_rerouted $rerouted"
-puts $handle "router_markers $markers"
-puts $handle "antenna_nets $antenna_nets"
-dict for {key value} $figures {
-  puts $handle "$key $value"
-}
 close $handle
-puts [exec cat $build_dir/6_final.summary]
+write_db $build_dir/eco_edits.odb

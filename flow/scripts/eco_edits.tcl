@@ -327,8 +327,8 @@ proc legalize {movable} {
 # higher up the scan enable tree, the enable reached the new flops early, and
 # hold repair with scan_en free strung BUFx2 cells across the lane to them,
 # which left 15 SE pins at up to 527 ps of slew at SS on a trial of the second
-# ECO. The whole design is routed again, so a net that drives SE pins can be
-# changed here (see R3-5).
+# ECO. The routing stage routes every net whose pins changed, so a net that
+# drives SE pins can be changed here (see R3-5).
 set new_flops {}
 
 proc hook_up_flops {} {
@@ -364,7 +364,7 @@ proc hook_up_flops {} {
 }
 
 # SCAN ENABLE SLEW
-# The full reroute of an ECO moved the far end of one scan enable net by
+# Release 1.0's full reroute of an ECO moved the far end of one scan enable net by
 # 39 ps at FF in the first ECO on run 06's base (294 to 333 ps), past the
 # libraries' 320 ps limit. Loads of the scan enable tree that read within the
 # reserve of that limit at either corner, in the extraction of the revision
@@ -421,7 +421,7 @@ proc split_slow_scan_enable_loads {reserve_ps} {
 }
 
 # NEAR-LIMIT NETS
-# The reroute moves an ordinary net's slew too: one splitter net went from
+# That reroute moved an ordinary net's slew too: one splitter net went from
 # 301.8 to 325.0 ps at SS in the first ECO on run 06's base, behind a driver
 # that was already SLVT. The driver of each net whose loads read within the
 # reserve of the limit at either corner, in the extraction of the revision

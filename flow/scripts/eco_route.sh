@@ -1,0 +1,60 @@
+#!/bin/sh
+# Usage: eco_route.sh BUILD INPUT.odb OUTPUT.odb
+# Routes the nets listed in BUILD/eco_route.nets beside the held wiring of
+# every other net, one round a process, until neither the router nor the
+# check with every net regular leaves a marker. Each round routes the nets of
+# the round before, and the nets that its markers named may move in the
+# next.
+set -e
+build=$1
+input=$2
+output=$3
+rounds=6
+export BUILD_DIR=$build
+list=$build/eco_route.list
+openroad="openroad -exit -no_init -threads $THREADS"
+
+cp "$build/eco_route.nets" "$list"
+: > "$list.movable"
+current=$input
+round=1
+while :; do
+  ROUTE_IN=$current ROUTE_OUT=$output ROUTE_NETS=$list ROUTE_CELLS=$build/eco_route.cells \
+    ROUTE_DRC=$build/eco_route.drc.rpt \
+    $openroad flow/scripts/eco_route.tcl > "$build/eco_route.$round.log" 2>&1 \
+    || { tail -20 "$build/eco_route.$round.log"; exit 1; }
+  current=$output
+  markers=$(cat "$list.markers")
+  if [ "$markers" -gt 0 ]; then
+    cp "$build/eco_route.drc.rpt" "$build/eco_route.$round.drc.rpt"
+  fi
+  echo "Round $round: $(wc -l < "$list") nets listed, $markers router markers"
+
+  if [ "$markers" -eq 0 ]; then
+    ROUTE_OUT=$output ROUTE_NETS=$list ROUTE_CHECK=$build/eco_route.check.rpt \
+      ROUTE_ANTENNA=$build/eco_route.antenna.rpt \
+      $openroad flow/scripts/eco_check.tcl > "$build/eco_check.$round.log" 2>&1 \
+      || { tail -20 "$build/eco_check.$round.log"; exit 1; }
+    read found antennas < "$list.checked"
+    echo "Check after round $round: $found markers, $antennas nets over the antenna rules"
+    if [ "$found" -eq 0 ] && [ "$antennas" -eq 0 ]; then
+      sort -u "$list.next" "$list.movable.next" > "$build/eco_route.routed"
+      exit 0
+    fi
+    if [ "$found" -eq 0 ]; then
+      echo "ECO ROUTE: $antennas nets break the antenna rules"
+      exit 1
+    fi
+    cat "$list.check" >> "$list.movable.next"
+  fi
+
+  sort -u "$list.next" > "$list.new"
+  sort -u "$list.movable.next" > "$list.movable.new"
+  if [ "$round" -eq "$rounds" ] || { cmp -s "$list.new" "$list" && cmp -s "$list.movable.new" "$list.movable"; }; then
+    echo "ECO ROUTE: markers left after round $round with no held net to release"
+    exit 1
+  fi
+  mv "$list.new" "$list"
+  mv "$list.movable.new" "$list.movable"
+  round=$((round + 1))
+done
