@@ -137,6 +137,8 @@ set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.1}
 set route_layers {M2 M7}
 set congestion_iterations 50
 set route_end_iteration 64
+
+# ECO ROUTING
 # An ECO routes beside held wiring, where the router stalls within a few
 # passes on markers against held nets. Each round therefore stops after ten
 # passes, and the held nets that its markers name may move in the next.
