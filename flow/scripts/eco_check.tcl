@@ -7,18 +7,22 @@ source flow/scripts/route_procs.tcl
 # The router does not check every rule against special wiring (corner
 # spacing between held clock wires and new signal wires reached sign-off in
 # an earlier form of this stage), so the routed database is checked again
-# with every net regular, in a session of its own. The nets of any marker are
-# routed in the next round.
+# with every net regular, in a session of its own. The checker also reports
+# a few hundred markers on the revision before, which sign-off's deck passes,
+# so only markers that the revision before does not have count. Their nets
+# may move in the next round.
 set report $::env(ROUTE_CHECK)
 file delete $report
 drt::check_drc -output_file $report
-set markers [marker_count $report]
+lassign [new_marker_nets $report $::env(ROUTE_BASE_CHECK)] markers found
 set nets {}
-foreach net [marker_nets $report] {
+foreach net $found {
   if {![$net isSpecial]} {
     lappend nets $net
   }
 }
+puts "Checker markers: [marker_count $report], [marker_count $::env(ROUTE_BASE_CHECK)] on the revision before,\
+  $markers new"
 write_names $::env(ROUTE_NETS).check $nets
 
 # ANTENNAS

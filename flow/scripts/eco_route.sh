@@ -31,7 +31,7 @@ while :; do
   echo "Round $round: $(wc -l < "$list") nets listed, $markers router markers"
 
   if [ "$markers" -eq 0 ]; then
-    ROUTE_OUT=$output ROUTE_NETS=$list ROUTE_CHECK=$build/eco_route.check.rpt \
+    ROUTE_OUT=$output ROUTE_NETS=$list ROUTE_CHECK=$build/eco_route.check.rpt ROUTE_BASE_CHECK=$build/eco_base.check.rpt \
       ROUTE_ANTENNA=$build/eco_route.antenna.rpt \
       $openroad flow/scripts/eco_check.tcl > "$build/eco_check.$round.log" 2>&1 \
       || { tail -20 "$build/eco_check.$round.log"; exit 1; }

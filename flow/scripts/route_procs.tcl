@@ -259,6 +259,60 @@ proc marker_count {report} {
   return $count
 }
 
+# Each marker as its type, layer and box, with the nets that it names
+proc read_markers {report} {
+  set markers {}
+  if {![file exists $report]} {
+    return $markers
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set entries [regexp -all -inline -line {^\s*violation type:.*$\n(?:^\s*srcs:.*$\n)?(?:^.*bbox.*$)} $text]
+  if {[llength $entries] != [marker_count $report]} {
+    error "unread marker in $report"
+  }
+  foreach entry $entries {
+    if {![regexp {violation type:\s*([^\n]*?)\s*\n} $entry -> type]
+        || ![regexp {bbox = (.*) on Layer (\S+)} $entry -> box layer]} {
+      error "unread marker in $report: $entry"
+    }
+    set nets [regexp -all -inline {net:\S+} $entry]
+    lappend markers [list "$type|$layer|$box" $nets]
+  }
+  return $markers
+}
+
+# Nets of the markers of one report that the other report does not have
+proc new_marker_nets {report base_report} {
+  global block
+  set known {}
+  foreach marker [read_markers $base_report] {
+    dict set known [lindex $marker 0] 1
+  }
+  set count 0
+  set nets {}
+  foreach marker [read_markers $report] {
+    lassign $marker key names
+    if {[dict exists $known $key]} {
+      continue
+    }
+    incr count
+    foreach name $names {
+      set name [string range $name 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "marker names an unknown net $name"
+      }
+      dict set nets $net 1
+    }
+  }
+  return [list $count [dict keys $nets]]
+}
+
 proc marker_nets {report} {
   global block
   set nets {}
