@@ -233,7 +233,8 @@ image: $(B)/5_place.odb
 # changes.
 .PHONY: eco1 eco2 check-eco-changes-bad
 ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_edits.tcl flow/scripts/scan_procs.tcl flow/scripts/route_procs.tcl \
-  flow/scripts/eco_route.sh flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl flow/scripts/eco_final.tcl $(MARGIN_SCRIPTS) \
+  flow/scripts/eco_route.sh flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl flow/scripts/drc_check.tcl \
+  flow/scripts/eco_final.tcl $(MARGIN_SCRIPTS) \
   tools/eco_changes.py $(PLATFORM)
 
 eco1: $(E1)/6_final.gds
@@ -277,7 +278,7 @@ ECO_OPENROAD := THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_TH
 $(E1)/6_final.odb: $(E1)/eco.hash
 	ECO=1 ECO_BASE=$(ECO1_BASE) BUILD_DIR=$(E1) $(ECO_OPENROAD) flow/scripts/eco.tcl > $(E1)/eco.log 2>&1 \
 	  || (tail -20 $(E1)/eco.log; exit 1)
-	BUILD_DIR=$(E1) THREADS=$(ECO_THREADS) flow/scripts/eco_route.sh $(E1) $(E1)/eco_edits.odb $(E1)/eco_route.odb \
+	BUILD_DIR=$(E1) THREADS=$(ECO_THREADS) flow/scripts/eco_route.sh $(E1) $(E1)/eco_edits.odb $(E1)/eco_route.odb $(ECO1_BASE) \
 	  > $(E1)/eco_route.log 2>&1 || (cat $(E1)/eco_route.log; exit 1)
 	ECO=1 BUILD_DIR=$(E1) $(ECO_OPENROAD) flow/scripts/eco_final.tcl > $(E1)/eco_final.log 2>&1 \
 	  || (tail -20 $(E1)/eco_final.log; exit 1)
@@ -291,7 +292,7 @@ $(E1)/6_final.odb: $(E1)/eco.hash
 $(E2)/6_final.odb: $(E2)/eco.hash
 	ECO=2 ECO_BASE=$(ECO2_BASE) BUILD_DIR=$(E2) $(ECO_OPENROAD) flow/scripts/eco.tcl > $(E2)/eco.log 2>&1 \
 	  || (tail -20 $(E2)/eco.log; exit 1)
-	BUILD_DIR=$(E2) THREADS=$(ECO_THREADS) flow/scripts/eco_route.sh $(E2) $(E2)/eco_edits.odb $(E2)/eco_route.odb \
+	BUILD_DIR=$(E2) THREADS=$(ECO_THREADS) flow/scripts/eco_route.sh $(E2) $(E2)/eco_edits.odb $(E2)/eco_route.odb $(ECO2_BASE) \
 	  > $(E2)/eco_route.log 2>&1 || (cat $(E2)/eco_route.log; exit 1)
 	ECO=2 BUILD_DIR=$(E2) $(ECO_OPENROAD) flow/scripts/eco_final.tcl > $(E2)/eco_final.log 2>&1 \
 	  || (tail -20 $(E2)/eco_final.log; exit 1)

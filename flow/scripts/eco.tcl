@@ -36,11 +36,6 @@ set base_spef [file rootname $::env(ECO_BASE)].spef
 read_spef -corner slow $base_spef
 read_spef -corner fast $base_spef
 
-# RULES ON THE REVISION BEFORE
-# The router's checker reports markers on the routed revision before that
-# sign-off's deck passes. The routing stage counts only markers beyond these.
-drt::check_drc -output_file $build_dir/eco_base.check.rpt
-
 # STARTING STATE
 # Fillers come out first, so that they count neither as moved nor as removed.
 remove_fillers

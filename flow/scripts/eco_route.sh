@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: eco_route.sh BUILD INPUT.odb OUTPUT.odb
+# Usage: eco_route.sh BUILD INPUT.odb OUTPUT.odb BEFORE.odb
 # Routes the nets listed in BUILD/eco_route.nets beside the held wiring of
 # every other net, one round a process, until neither the router nor the
 # check with every net regular leaves a marker. Each round routes the nets of
@@ -9,10 +9,19 @@ set -e
 build=$1
 input=$2
 output=$3
-rounds=6
+before=$4
+rounds=8
 export BUILD_DIR=$build
 list=$build/eco_route.list
 openroad="openroad -exit -no_init -threads $THREADS"
+
+# The router's checker reports markers on the routed revision before that
+# sign-off's deck passes. The check after routing counts only markers beyond
+# these. It runs in a process of its own, since beside the edits it took the
+# session past the machine's memory.
+CHECK_DB=$before CHECK_REPORT=$build/eco_base.check.rpt \
+  $openroad flow/scripts/drc_check.tcl > "$build/eco_base_check.log" 2>&1 \
+  || { tail -20 "$build/eco_base_check.log"; exit 1; }
 
 cp "$build/eco_route.nets" "$list"
 : > "$list.movable"
