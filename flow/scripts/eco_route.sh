@@ -29,7 +29,7 @@ current=$input
 round=1
 while :; do
   ROUTE_IN=$current ROUTE_OUT=$output ROUTE_NETS=$list ROUTE_CELLS=$build/eco_route.cells \
-    ROUTE_DRC=$build/eco_route.drc.rpt \
+    ROUTE_DRC=$build/eco_route.drc.rpt ROUTE_BASE_CHECK=$build/eco_base.check.rpt \
     $openroad flow/scripts/eco_route.tcl > "$build/eco_route.$round.log" 2>&1 \
     || { tail -20 "$build/eco_route.$round.log"; exit 1; }
   current=$output

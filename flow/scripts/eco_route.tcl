@@ -19,7 +19,7 @@ set list_file $::env(ROUTE_NETS)
 set routed [read_names $list_file net]
 set movable [read_names $list_file.movable net]
 set cells [read_names $::env(ROUTE_CELLS) inst]
-lassign [route_round $routed $movable $cells $::env(ROUTE_DRC)] routing markers named
+lassign [route_round $routed $movable $cells $::env(ROUTE_DRC) $::env(ROUTE_BASE_CHECK)] routing markers named
 write_db $::env(ROUTE_OUT)
 
 write_names $list_file.next {}

@@ -347,9 +347,10 @@ proc marker_nets {report} {
 # The router keeps its view of the design between calls in one session and
 # does not follow nets that turn special or regular, so a second round in the
 # same session read stale pins (DRT-0218). Each round therefore runs in a
-# process of its own. Returns the nets routed, the markers left and the held
-# nets that they name.
-proc route_round {routed movable cells drc_report} {
+# process of its own. Markers that the revision before has as well (see
+# eco_check.tcl) are not counted. Returns the nets routed, the markers left
+# and the held nets that they name.
+proc route_round {routed movable cells drc_report base_report} {
   global block build_dir eco_route_iterations
   set routing {}
   foreach net $routed {
@@ -398,11 +399,12 @@ proc route_round {routed movable cells drc_report} {
   clear_access_points
   file delete $drc_report
   detailed_route -output_drc $drc_report -droute_end_iter $eco_route_iterations -verbose 1
-  set markers [marker_count $drc_report]
-  puts "Route round: [dict size $routing] nets routed, [dict size $moving] movable, $markers markers"
+  lassign [new_marker_nets $drc_report $base_report] markers nets
+  puts "Route round: [dict size $routing] nets routed, [dict size $moving] movable,\
+    [marker_count $drc_report] markers, $markers of them not on the revision before"
 
   set named {}
-  foreach net [marker_nets $drc_report] {
+  foreach net $nets {
     if {[dict exists $held $net]} {
       lappend named $net
     }
