@@ -219,11 +219,13 @@ The top balances its own tree against the block's insertion delay, and the
 port budgets count from it. The table gives the late arrival at every
 register and macro clock pin, from the clock port, with the extracted
 parasitics of the flow at each corner (``tools/clock_report.tcl``). An ECO
-keeps the tree's cells and places, but the ECO stage still routes its wires
-again, so sinks move by a few picoseconds between revisions. Our own checks
-compare every sink with the revision before at SS and fail on one that moved
-by more than 1 ps, other than the flops that the ECO adds or removes, and
-that miss is open for both ECO revisions.
+keeps the tree's cells and places. The ECO revisions delivered so far were
+routed again as a whole, clock wires included, so their sinks moved by a few
+picoseconds. The ECO stage now holds the wiring of every net whose pins the
+ECO does not change, and only a clock leaf that gains or loses a flop is
+routed again. Our own checks compare every sink with the revision before at
+SS and fail on one that moved by more than 1 ps, other than the flops that
+the ECO adds or removes, and that miss is open for both ECO revisions.
 
 .. include:: clock_insertion.inc
 

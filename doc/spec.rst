@@ -142,8 +142,9 @@ late change do not take it over the limits:
   works to 12 ps, because its extraction read within 1 ps of sign-off's.
 - Slew at most 300 ps on every signal pin at every corner, 20 ps (6%) inside
   the limit, for the same reasons. A driver over the target takes its SLVT
-  twin, which keeps the footprint and the wires, or else the next drive
-  strength, whose nets alone are routed again.
+  twin, which keeps the footprint and the wires. A driver that is SLVT
+  already needs the next drive strength, whose nets must then be routed
+  again on their own, and the margin stage does not do that yet.
 - Hold stays positive at SS, TT and FF in both modes, and a swap that lowers
   the worst hold slack is taken back. The SLVT share stays within 25%.
 
@@ -176,6 +177,14 @@ ECO provisions
 - Spare cells (inverters, NAND2, NOR2, XOR2, AO22 and buffers, inputs tied,
   ``dont_touch``) are spread over the lane bands and the compactor after global
   placement.
+- An ECO routes only the nets whose pins it changes, and every other net
+  keeps its wiring, so the clock tree and the masks away from the change stay
+  as they were. A cell that an edit adds, resizes, moves or removes brings at
+  most the signal nets on its pins, five for the largest cell that the edits
+  use, so sign-off's count of rerouted nets is bounded by five a changed
+  cell. Neighbours that the router moves to make room count against the same
+  bound. A clock leaf that gains or loses a flop is routed again, and its
+  sinks may move.
 
 Floorplan
 ---------

@@ -14,7 +14,7 @@ source flow/scripts/route_procs.tcl
 set report $::env(ROUTE_CHECK)
 file delete $report
 drt::check_drc -output_file $report
-lassign [new_marker_nets $report $::env(ROUTE_BASE_CHECK)] markers found
+lassign [new_marker_nets $report $::env(ROUTE_BASE_CHECK)] markers found boxes
 set nets {}
 foreach net $found {
   if {![$net isSpecial]} {

@@ -292,12 +292,17 @@ proc new_marker_nets {report base_report} {
   }
   set count 0
   set nets {}
+  set boxes {}
   foreach marker [read_markers $report] {
     lassign $marker key names
     if {[dict exists $known $key]} {
       continue
     }
     incr count
+    if {![regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $key -> left bottom right top]} {
+      error "unread marker box in $report: $key"
+    }
+    lappend boxes [list $left $bottom $right $top]
     foreach name $names {
       set name [string range $name 4 end]
       set net [$block findNet $name]
@@ -310,7 +315,43 @@ proc new_marker_nets {report base_report} {
       dict set nets $net 1
     }
   }
-  return [list $count [dict keys $nets]]
+  return [list $count [dict keys $nets] $boxes]
+}
+
+# Held nets with a shape within the given distance (um) of a marker. Two
+# routed nets can short where the held wiring around them leaves neither a
+# way out, and then no marker names the held net that is in the way.
+proc held_nets_near {held boxes distance} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set areas {}
+  foreach box $boxes {
+    lassign $box left bottom right top
+    lappend areas [list [expr {round(($left - $distance) * $dbu)}] [expr {round(($bottom - $distance) * $dbu)}] \
+      [expr {round(($right + $distance) * $dbu)}] [expr {round(($top + $distance) * $dbu)}]]
+  }
+  set near {}
+  dict for {net entry} $held {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set x0 [$sbox xMin]
+        set y0 [$sbox yMin]
+        set x1 [$sbox xMax]
+        set y1 [$sbox yMax]
+        foreach area $areas {
+          lassign $area left bottom right top
+          if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+            lappend near $net
+            break
+          }
+        }
+        if {[llength $near] > 0 && [lindex $near end] eq $net} {
+          break
+        }
+      }
+    }
+  }
+  return [lsort -unique $near]
 }
 
 proc marker_nets {report} {
@@ -399,7 +440,7 @@ proc route_round {routed movable cells drc_report base_report} {
   clear_access_points
   file delete $drc_report
   detailed_route -output_drc $drc_report -droute_end_iter $eco_route_iterations -verbose 1
-  lassign [new_marker_nets $drc_report $base_report] markers nets
+  lassign [new_marker_nets $drc_report $base_report] markers nets boxes
   puts "Route round: [dict size $routing] nets routed, [dict size $moving] movable,\
     [marker_count $drc_report] markers, $markers of them not on the revision before"
 
@@ -409,6 +450,9 @@ proc route_round {routed movable cells drc_report base_report} {
       lappend named $net
     }
   }
+  set near [held_nets_near $held $boxes 0.2]
+  puts "Held nets named in the markers: [llength $named], within 0.2 um of them: [llength $near]"
+  set named [lsort -unique [concat $named $near]]
   dict for {net entry} $held {
     attach_wire $entry
   }

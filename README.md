@@ -31,21 +31,21 @@ base and the ECO revisions were first closed.
 **Release 1.1 is in progress and not signed off.** It finishes every
 revision to margin targets inside the sign-off limits, at least +10 ps of
 setup at SS in both modes and no signal pin over 300 ps of slew at any
-corner (derived in the implementation plan, section Timing budget), and its
-own checks now hold every ECO revision's clock sinks within 1 ps of the
-revision before and hold each ECO to a bound on the nets it routes again.
-Run 10 rebuilt the base's final stages on run 08's routed database with the
-flow of this release: the base now signs off at +13.8 ps of setup
-(`SIGNOFF PASS`, recorded in `runs/signoff.csv`), but 17 pins stay between
-300 and 303.2 ps of slew, because their three drivers are SLVT already and a
-stronger cell would need its nets routed again. The ECO stage still routes
-every net again, as in release 1.0: routing only the changed nets beside
-held wires did not converge, and holding the clock wires alone left
-corner-spacing errors that the router did not see and still moved nearly every
-sink by about 3.6 ps (run 10 record). These misses stand in
-`signoff/pending`. The final revision in the table is release 1.0's, the
-second ECO has not been built with the margin stages yet, and no
-clean-checkout `make signoff` of release 1.1 has run.
+corner (derived in the implementation plan, section Timing budget), routes an
+ECO on the nets whose pins it changes and holds every other net's wiring,
+and its own checks hold every ECO revision's clock sinks within 1 ps of the
+revision before. Run 10 rebuilt the base's final stages on run 08's routed
+database with the flow of this release: the base signs off at +13.8 ps of
+setup (`SIGNOFF PASS`, recorded in `runs/signoff.csv`), but 17 pins stay
+between 300 and 303.2 ps of slew, because their three drivers are SLVT
+already and a stronger cell would need its nets routed again, which the
+margin stage does not do yet. Run 11 rebuilt that base from a clean
+checkout of ecdac2c with an empty build folder, the same to the byte, and
+built the first ECO with the new routing stage (run 11 record):
+ECO1_SUMMARY
+The second ECO has not been built with this flow, so the final revision in
+the table is release 1.0's, and no clean-checkout `make signoff` of
+release 1.1 has run. The misses stand in `signoff/pending`.
 
 | Target | Specification | Base (run 10, 21d58c8, on run 08's routing) | Final revision, ECO 2 (run 08, 8fb6e72) |
 | --- | --- | --- | --- |
@@ -177,7 +177,10 @@ Flow stages: `make synth`, `make scan`, `make floorplan`, `make pdn`,
 `make final` (with its threshold swaps to the margin targets), `make gds`. Each stage saves a
 database in `build/pfe/` and reruns only when the content of its inputs
 changes. `make eco1` and `make eco2` build the ECO revisions from the routed
-database of the revision before. `make signoff` builds and signs off the base
+database of the revision before, routing only the nets whose pins the edits
+change beside the held wiring of every other net (`flow/scripts/eco_route.sh`,
+one routing round a process). Its checks of the whole layout with every net
+regular take about 30 GB of memory each. `make signoff` builds and signs off the base
 and both ECO revisions, each followed by our own scripts
 (`tools/own_checks.sh`). With `make -j3 signoff` the sign-off of each
 revision runs while the next ECO is built (8 threads for sign-off and 7 for
