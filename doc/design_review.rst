@@ -162,4 +162,4 @@ Later work raised the cases below, and each changed the design or the flow.
      - Routing only the changed nets after a post-route repair or an ECO stops on SE and SI pins of unchanged scan flops (DRT-1231), and once those nets are routed from nothing it leaves markers against unchanged wires (1,019 on run 06's repair, 178 on the first ECO on run 05's base).
      - The post-route repair routes the whole design again from the guides, with 25 ps of setup and 15 ps of hold margin, and a threshold swap stage closes the last few picoseconds without moving a wire. The ECO stage routes only the nets whose pins changed: every other net is held as special wiring, each round runs in a process of its own (the router kept a stale view of nets that changed between special and regular within one session), nets that markers name may move in the next round, and a check with every net regular catches the rules that the router does not check against special wiring.
      - the post-route repair of run 06, the first ECO on run 10's base (run 11)
-     - closed for the base (run 06); the ECO stage routed the first ECO on its changed nets alone in run 11, and the second ECO has not been built with it yet
+     - closed for the base (run 06); open for the ECOs: on the first ECO the new stage came down to 4 router markers and did not clear them (run 11), and the second ECO has not been built with it

@@ -66,7 +66,7 @@ routed database is checked again in a session of its own with every net
 regular (``drt::check_drc``). The checker also reports 467 markers on run
 10's base, which sign-off's deck passes (end-of-line keep-out, corner and
 metal spacing, minimum width), so only markers that the revision before
-does not have count. After the fourth round above it found 558, of which 95
+does not have count. After the fourth round of the trial above it found 558, of which 95
 were new (83 corner spacing between held and routed wires). Their nets may
 move in the next round. The check of the revision before first ran in the
 edits session, which grew to 29 GB beside another route and was killed by
@@ -126,4 +126,84 @@ stopped, because the four markers were shorts between routed nets alone::
 Net ``u_splitter/_00946_`` shorted on M5 and M6 with four other nets, all of
 them free to move, where the held wiring around them left no other way, and
 no marker named the held nets in the way. Held nets with a shape within
-0.2 um of a new marker now become movable as well.
+0.2 um of a new marker now become movable as well (943d6dd). That form was
+tried by continuing the same build from its fourth round, so it is a trial
+and not a build of that commit:
+
+===== ======= ============== ==========================================
+Round Movable New router     Held nets named, and within 0.2 um
+              markers
+===== ======= ============== ==========================================
+5     136     4              0 named, 112 near
+6     248     12             6 named, 251 near
+===== ======= ============== ==========================================
+
+Freeing 112 more nets did not clear the four shorts: the router started
+from 419 markers, most of them the checker's markers of the revision before
+on the nets just freed, and ended with 12 new ones (4 shorts, 6 metal
+spacing). The next round would have freed another 257 nets, which already
+goes past the bound of five nets a changed cell (335 for this ECO), so the
+trial was stopped. Routing beside held wiring now gets within a few markers
+of a clean route on the first ECO, but does not close it.
+
+What stays open and what comes next
+-----------------------------------
+
+- The first ECO has no routed database from the new stage, so none was
+  signed off, and neither the goal on ``nets_rerouted`` nor the clock
+  comparison has a result from it. ``make eco1`` stops in the routing stage
+  at this commit. Run 10's first ECO (full reroute) remains its signed-off
+  revision, with the misses in ``signoff/pending``.
+- The second ECO was not built with the new stage.
+- The markers that stop the stage lie in the splitter, around one net
+  (``u_splitter/_00946_``) among four others on M5 and M6. The next attempt
+  should look at that spot in the layout, and at releasing held nets by the
+  tracks that the stuck net needs rather than by distance, before widening
+  the set any further.
+- The base's 17 pins between 300 and 303.2 ps of slew stay, since the margin
+  stage cannot yet route a resized driver's nets alone.
+- No clean-checkout ``make signoff`` of release 1.1 ran. A clean checkout of
+  8669417 started one and was stopped at once, because the new ECO routing
+  setting had changed the hash of the base's routing stages, which would have
+  rebuilt them (the setting now has a section of its own).
+
+Not run
+-------
+
+- Sign-off of any revision; the base's figures are run 10's, which this
+  run's clean rebuild reproduced to the byte.
+- DRC draws beyond seed 18 on the base, and any on the first ECO.
+- The margin stages, extraction and own checks on a first ECO from the new
+  stage, which never got past routing.
+
+DRC draws on the base
+---------------------
+
+Sign-off's DRC checks 55 of the die's 273 windows of 10 um in a run. On the
+base of the clean checkout, which is run 10's base, ``signoff run
+signoff/pfe.toml --only drc --seed N`` ran with seeds 6 to 18, and each of
+the thirteen passed (``PASS  drc  3 of 3 items passed``, 411 to 502 s at 7
+threads). With run 10's own sign-off draw these fourteen draws reached 197
+windows, placed by the extent of each window's clipped shapes (north at the
+top, ``#`` drawn at least once)::
+
+   ..#.#.#.####.........
+   ################..#.#
+   #############.#......
+   ###############......
+   ################.#...
+   ###############....##
+   ##############.###.##
+   ################...#.
+   ##############.###.#.
+   #############.####...
+   ##############.#.....
+   ....##########....#..
+   ##..#########...#....
+
+The 76 windows left unchecked lie mostly over the eastern macro stacks and
+the east strip, as on the final revision in run 09, and along the south
+edge. Run 10's draws 2 to 5 on this base passed too, but their windows were
+not kept, so they are not in the map. The base has had fourteen draws here
+against the final revision's thirty, and the first ECO has no database from
+the new routing stage to draw on.

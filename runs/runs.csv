@@ -26,3 +26,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 09_review,2026-12-25,27f443f (bench change; run 08's databases),review (DRC and mutant draws; function checks again),3.5,0.0,8.5,0,0,9954.9
 10_margin_base,2026-12-26,eb0ddc3 (run 08's 7_repair database),final (after slew and setup swaps; sign-off),13.8,0.0,8.5,0,0,9954.9
 10_margin_eco1,2026-12-26,21d58c8 (ECO 1 patch on the run 10 base),final (after slew swaps; sign-off open on the reroute goal),17.2,0.0,8.9,0,0,9953.4
+11_base_clean,2026-12-26,ecdac2c (clean checkout; RTL of bd2ad24),final (after slew and setup swaps; same netlist and DEF as run 10),13.8,0.0,8.5,0,0,9954.9
+11_eco1_route,2026-12-26,4504040 (ECO 1 patch on the run 10 base),ECO routing round 4 of 8 (stopped: 4 router markers),,,,,4,

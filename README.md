@@ -42,12 +42,20 @@ already and a stronger cell would need its nets routed again, which the
 margin stage does not do yet. Run 11 rebuilt that base from a clean
 checkout of ecdac2c with an empty build folder, the same to the byte, and
 built the first ECO with the new routing stage (run 11 record):
-ECO1_SUMMARY
+it routed the 121 nets whose pins the edits changed, beside the held
+wiring of the other 65,700, and brought the router's markers down from 17
+to 4 in four rounds, but then stopped on four shorts between routed nets
+that no held net was named in. Held nets near such markers now become free
+to move as well, but a trial of that form freed 363 more nets in two rounds
+and ended with 12 markers, so the stage does not yet close the first ECO
+and no revision routed by it has been signed off. At this commit
+`make eco1` stops in that stage, so `make signoff` does not complete;
+release 1.0 (8fb6e72) builds and signs off all three revisions.
 The second ECO has not been built with this flow, so the final revision in
 the table is release 1.0's, and no clean-checkout `make signoff` of
 release 1.1 has run. The misses stand in `signoff/pending`.
 
-| Target | Specification | Base (run 10, 21d58c8, on run 08's routing) | Final revision, ECO 2 (run 08, 8fb6e72) |
+| Target | Specification | Base (run 10, 21d58c8, on run 08's routing; rebuilt the same from a clean checkout of ecdac2c in run 11) | Final revision, ECO 2 (run 08, 8fb6e72) |
 | --- | --- | --- | --- |
 | Size | about 50,000 cells, 12 macros | 50,533 cells at synthesis (buffers and ties aside), `TERMS` = 11; 65,634 after routing (fill and taps aside); 12 macros | 65,905 after routing |
 | Core clock, setup at SS, 5% OCV | 889 ps, WNS >= 0; margin target +10 ps | +13.8 ps (sign-off, func) | +7.1 ps (sign-off, func) |
@@ -101,7 +109,11 @@ of `runs/signoff.csv`, with our own scripts passing.
   base, all clean. On the final revision they reached 210 of the windows,
   nearly all of the cell area west of the macro stacks. Windows over the
   eastern stacks and the east strip were seldom drawn, and 63 windows stay
-  unchecked.
+  unchecked. On release 1.1's base (run 10's, rebuilt the same in run 11),
+  run 10's sign-off draw and thirteen draws of run 11 passed and reached
+  197 windows (map in the run 11 record); the base has had fewer draws than
+  the final revision, and the first ECO none on a database of the new
+  routing stage.
 - ASAP7 has no LVS deck, so LVS traces the GDS's metal and vias to the cells'
   pins and extracts no device. The macros have no layout and are taken as
   their LEF pins, in DRC as well.
