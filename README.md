@@ -43,7 +43,7 @@ margin stage does not do yet. Run 11 rebuilt that base from a clean
 checkout of ecdac2c with an empty build folder, the same to the byte, and
 built the first ECO with the new routing stage (run 11 record):
 it routed the 121 nets whose pins the edits changed, beside the held
-wiring of the other 65,700, and brought the router's markers down from 17
+wiring of the other 65,715, and brought the router's markers down from 17
 to 4 in four rounds, but then stopped on four shorts between routed nets
 that no held net was named in. Held nets near such markers now become free
 to move as well, but a trial of that form freed 363 more nets in two rounds
@@ -181,8 +181,9 @@ SLVT count, `signoff run --early` on the placed database, and the bad inputs
 that our own checks must reject. A clean run of `.ci/run` with an empty home
 folder took 10.5 minutes with `THREADS=8` on an otherwise idle machine
 (commit 66550ff), 18 minutes with `THREADS=4` beside another build
-(commit 8fb6e72, run 08), and 12.3 minutes beside an ECO build (commit
-d09b71b, run 10).
+(commit 8fb6e72, run 08), 12.3 minutes beside an ECO build (commit
+d09b71b, run 10), and 13.8 minutes with `THREADS=8` on an otherwise idle
+machine (commit f027482, run 11).
 
 Flow stages: `make synth`, `make scan`, `make floorplan`, `make pdn`,
 `make place`, `make cts`, `make groute`, `make route`, `make repair`,
