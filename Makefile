@@ -1,7 +1,8 @@
 BUILD_DIR ?= build/pfe
 DESIGN_JSON ?= design.json
 TERMS ?= 11
-THREADS := 8
+THREADS := 12
+SIGNOFF_THREADS := 8
 export THREADS
 SIGNOFF_ARGS ?=
 export BUILD_DIR DESIGN_JSON TERMS
@@ -141,7 +142,7 @@ signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) check-clock-compare-bad
 
 define signoff_config
 	mkdir -p build/signoff; rm -f build/signoff/$(1).verdict; verdict=pass; \
-	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(1) || verdict=fail; \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(1) || verdict=fail; \
 	tools/own_checks.sh $(1) $(2) $(3) || verdict=fail; \
 	echo $$verdict > build/signoff/$(1).verdict
 endef
@@ -161,7 +162,7 @@ signoff-pfe_eco2: $(E2)/6_final.gds | signoff-pfe_eco1
 .PHONY: signoff-one
 signoff-one:
 	status=0; \
-	signoff run signoff/$(CONFIG).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(CONFIG) || status=1; \
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(CONFIG) || status=1; \
 	tools/own_checks.sh $(CONFIG) $(BUILD) $(BASE) || status=1; \
 	exit $$status
 

@@ -3,9 +3,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {rst_core_n rst_h
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_host [get_ports rst_host_n]
 
-# rst_core_n is asynchronous. It enters only its reset synchronizer and the
-# port enable flop that it clears, both on clk_core, so it is bounded to one
-# core period and has no hold check.
+# rst_core_n is asynchronous and enters only the first stage of its own
+# synchronizer on clk_core, so it is bounded to one core period and has no hold
+# check.
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_core_n]
 # rst_core_n has no hold relation to any clock.
 set_false_path -hold -from [get_ports rst_core_n]

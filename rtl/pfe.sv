@@ -33,8 +33,6 @@ module pfe #(
   logic port_enable_host;
 
   // PAGE INPUT
-  logic         port_accept;
-  logic         port_last;
   logic         beat_valid;
   logic [255:0] beat_data;
   logic         beat_last;
@@ -113,8 +111,7 @@ module pfe #(
     .page_tlast  (page_tlast),
     .page_tready (page_tready),
     .advance     (advance_page_in),
-    .port_accept (port_accept),
-    .port_last   (port_last),
+    .queue_valid (head_valid),
     .beat_valid  (beat_valid),
     .beat_data   (beat_data),
     .beat_last   (beat_last)
@@ -128,9 +125,6 @@ module pfe #(
     .reset              (reset_core),
     .scan_en            (scan_en),
     .advance            (advance_splitter),
-    .flush_clear        (flush_clear),
-    .port_accept        (port_accept),
-    .port_last          (port_last),
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
     .beat_last          (beat_last),

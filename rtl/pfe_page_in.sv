@@ -1,4 +1,4 @@
-// Two-entry skid buffer on the page port.
+// Two-entry skid buffer on the page port, with the hold after a dictionary load.
 module pfe_page_in (
   input  logic         clk,
   input  logic         reset,
@@ -11,10 +11,9 @@ module pfe_page_in (
   input  logic         page_tlast,
   output logic         page_tready,
 
-  // SPLITTER
+  // SPLITTER AND QUEUE
   input  logic         advance,
-  output logic         port_accept,
-  output logic         port_last,
+  input  logic         queue_valid,
   output logic         beat_valid,
   output logic [255:0] beat_data,
   output logic         beat_last
@@ -27,10 +26,11 @@ module pfe_page_in (
   logic       write_pointer;
   logic       read_pointer;
   logic       pop;
+  logic       port_accept;
+  logic       dictionary_hold;
 
-  assign page_tready = ready & port_enable;
+  assign page_tready = ready & port_enable & !dictionary_hold;
   assign port_accept = page_tvalid & page_tready;
-  assign port_last = page_tlast;
   assign beat_valid = count != 2'd0;
   assign pop = advance & beat_valid;
 
@@ -53,6 +53,46 @@ module pfe_page_in (
       count <= count_next;
       write_pointer <= write_pointer ^ port_accept;
       read_pointer <= read_pointer ^ pop;
+    end
+  end
+
+  // DICTIONARY HOLD
+  // Dictionary payload entries leave the record queue one every eight cycles,
+  // and a packet behind them waits in the queue for each. After the last beat
+  // of a dictionary load the port therefore stays closed until that load has
+  // left the pipeline: the skid buffer and the record queue empty for
+  // DRAIN_CYCLES cycles in a row. With the queue empty nothing stalls, so a
+  // beat between the skid output and the queue (edges 1 to 3) reaches the
+  // queue within three cycles and would show there.
+  localparam logic [2:0] DRAIN_CYCLES = 3'd5;
+
+  logic       port_open;          // a header was taken and its packet's last beat was not
+  logic       port_dictionary;    // the open packet is a dictionary load
+  logic       load_ends;
+  logic [2:0] drain_count;
+
+  assign load_ends = port_accept & page_tlast & (port_open ? port_dictionary : page_tdata[7:0] == 8'h03);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_open <= 1'b0;
+      port_dictionary <= 1'b0;
+      dictionary_hold <= 1'b0;
+      drain_count <= '0;
+    end else begin
+      if (port_accept) begin
+        port_open <= !page_tlast;
+        if (!port_open)
+          port_dictionary <= page_tdata[7:0] == 8'h03;
+      end
+      if (load_ends)
+        dictionary_hold <= 1'b1;
+      else if (drain_count == DRAIN_CYCLES)
+        dictionary_hold <= 1'b0;
+      if (!dictionary_hold | beat_valid | queue_valid)
+        drain_count <= '0;
+      else
+        drain_count <= drain_count + 3'd1;
     end
   end
 

@@ -1,4 +1,4 @@
-// Reset synchronizer giving a synchronous reset and an asynchronously cleared port enable.
+// Reset synchronizer giving a synchronous reset and the port enable.
 module pfe_reset_sync (
   input  logic clk,
   input  logic reset_n_in,
@@ -6,24 +6,25 @@ module pfe_reset_sync (
   output logic port_enable
 );
 
-  // SYNCHRONOUS RESET
+  // SYNCHRONIZER
+  logic reset_synchronized;
+
   pfe_sync #(
     .WIDTH (1)
   ) u_sync (
     .clk      (clk),
     .data_in  (!reset_n_in),
-    .data_out (reset)
+    .data_out (reset_synchronized)
   );
 
-  // PORT ENABLE
-  // The only asynchronous reset in the block. It drops the port handshake as
-  // soon as the raw reset falls, and its D input is still 0 when the raw reset
-  // is released, so the release cannot make it metastable.
-  always_ff @(posedge clk or negedge reset_n_in) begin
-    if (!reset_n_in)
-      port_enable <= 1'b0;
-    else
-      port_enable <= !reset;
+  // RESET AND PORT ENABLE
+  // Both flops take the synchronizer's output, so they change on the same
+  // edge: the port closes on the edge after which the logic behind it sees
+  // reset, and opens on the edge after which it no longer does. The raw reset
+  // reaches no register but the synchronizer's first stage.
+  always_ff @(posedge clk) begin
+    reset <= reset_synchronized;
+    port_enable <= !reset_synchronized;
   end
 
 endmodule

@@ -6,11 +6,8 @@ module pfe_splitter #(
   input  logic              reset,
   input  logic              scan_en,
   input  logic              advance,
-  input  logic              flush_clear,
 
   // PAGE INPUT
-  input  logic              port_accept,
-  input  logic              port_last,
   input  logic              beat_valid,
   input  logic [255:0]      beat_data,
   input  logic              beat_last,
@@ -48,19 +45,6 @@ module pfe_splitter #(
   localparam logic [1:0] KIND_REPLY      = 2'd2;
   localparam logic [1:0] KIND_DICTIONARY = 2'd3;
 
-  // PORT PACKET FLAG
-  // Follows the port handshake rather than the skid output, because beats
-  // held in the skid buffer are lost in a core reset while the page source
-  // still finishes the packet it had started.
-  logic in_packet;
-
-  always_ff @(posedge clk) begin
-    if (flush_clear)
-      in_packet <= 1'b0;
-    else if (port_accept)
-      in_packet <= !port_last;
-  end
-
   // HEADER DECODE
   logic       consume;
   logic [2:0] header_type;
@@ -78,15 +62,15 @@ module pfe_splitter #(
   end
 
   // PACKET STATE
-  // After a core reset an open packet is finished as type none, so its
-  // remaining beats are dropped.
+  // A core reset ends an open packet: the page source is reset with the same
+  // reset and starts again at a header.
   logic       packet_open;
   logic [2:0] packet_type;
   logic [2:0] payload_count;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      packet_open <= in_packet & !flush_clear;
+      packet_open <= 1'b0;
       packet_type <= TYPE_NONE;
       payload_count <= '0;
     end else if (consume) begin

@@ -37,18 +37,6 @@ proc over_target_drivers {} {
   return [dict keys $drivers]
 }
 
-proc hold_slack {} {
-  set slack 0.0
-  foreach case {0 1} {
-    set_case_analysis $case [get_ports scan_en]
-    foreach corner {slow fast} {
-      set slack [expr {min($slack, [worst_slack -min -corner $corner])}]
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  return $slack
-}
-
 set hold_before [hold_slack]
 set drivers [over_target_drivers]
 puts "Drivers of pins over $slew_target_ps ps: [llength $drivers]"

@@ -15,18 +15,6 @@ source flow/scripts/swap_procs.tcl
 # cells their SLVT twin, clock tree cells aside. The twins share footprint and
 # pins, so no wire moves and the extracted parasitics still hold. A round that lowers the worst
 # hold slack of either mode at either corner is taken back.
-proc hold_slack {} {
-  set slack 0.0
-  foreach case {0 1} {
-    set_case_analysis $case [get_ports scan_en]
-    foreach corner {slow fast} {
-      set slack [expr {min($slack, [worst_slack -min -corner $corner])}]
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  return $slack
-}
-
 # The cells of each path under the target, read before the case analysis is
 # lifted, which would leave the paths behind. The scan shift mode runs at
 # 10 ns and has no path near the target.

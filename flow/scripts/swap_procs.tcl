@@ -27,3 +27,21 @@ proc slvt_twin {inst} {
   }
   return [$db findMaster [string range $master 0 end-1]SL]
 }
+
+# WORST HOLD SLACK
+# The true minimum over both corners and both scan enable cases, so that a
+# round that lowers a positive slack is seen and taken back.
+proc hold_slack {} {
+  set slack {}
+  foreach case {0 1} {
+    set_case_analysis $case [get_ports scan_en]
+    foreach corner {slow fast} {
+      set corner_slack [worst_slack -min -corner $corner]
+      if {$slack eq {} || $corner_slack < $slack} {
+        set slack $corner_slack
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  return $slack
+}
