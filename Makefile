@@ -257,10 +257,10 @@ $(E2)/eco.hash: $(E2)/1_synth.v $(ECO2_BASE) FORCE
 	@$(STAMP) $@ "PLATFORM PLACEMENT CLOCK_TREE ROUTING ECO_ROUTING FINISHING MARGIN_TARGETS CONSTRAINTS" $(E2)/1_synth.v $(ECO2_BASE) \
 	  $(ECO2_BASE:.odb=.spef) $(SDC_FILES) $(ECO_SCRIPTS)
 
-$(E1)/design.json: $(RTL_FILES) eco/eco1.patch tools/eco_source.sh
+$(E1)/design.json: $(RTL_FILES) eco/eco1.patch eco/eco1_bench.patch tools/eco_source.sh
 	tools/eco_source.sh 1
 
-$(E2)/design.json: $(RTL_FILES) eco/eco1.patch eco/eco2.patch tools/eco_source.sh
+$(E2)/design.json: $(RTL_FILES) eco/eco1.patch eco/eco1_bench.patch eco/eco2.patch eco/eco2_bench.patch tools/eco_source.sh
 	tools/eco_source.sh 2
 
 # The same recipes serve both ECOs, with N taken from the folder's name.

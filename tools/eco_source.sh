@@ -4,8 +4,8 @@ set -e
 cd "$(dirname "$0")/.."
 revision="$1"
 case "$revision" in
-  1) patches="eco/eco1.patch" ;;
-  2) patches="eco/eco1.patch eco/eco2.patch" ;;
+  1) patches="eco/eco1.patch eco/eco1_bench.patch" ;;
+  2) patches="eco/eco1.patch eco/eco1_bench.patch eco/eco2.patch eco/eco2_bench.patch" ;;
   *) echo "ECO SOURCE FAIL: revision must be 1 or 2"; exit 1 ;;
 esac
 folder=build/eco$revision
