@@ -1,38 +1,144 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -96,7 +96,7 @@
+@@ -98,7 +98,7 @@
  [66:64]  column    column compared, 0 to 7
  [67]     kind      0 range, 1 masked equality
  [68]     negate    invert the term's result
 -[69]     signed    reserved for signed compare; stored, no effect in this revision
-+[69]     signed    range compare in two's complement
++[69]     signed    range compare of a raw column in two's complement
  [79:70]            reserved
  ======== ========= ===================================================
  
-@@ -104,13 +104,17 @@
+@@ -106,13 +106,16 @@
  
  For a record with column value x, term t is:
  
 -- range: ``a <= x`` and ``x <= b``, unsigned;
 -- masked equality: ``((x ^ a) & b) == 0``;
 +- range: ``a <= x`` and ``x <= b``, unsigned, or with ``a``, ``x`` and ``b``
-+  taken as 32-bit two's-complement values when signed is set;
++  taken as 32-bit two's-complement values when signed is set and the column is
++  raw in the record's page;
 +- masked equality: ``((x ^ a) & b) == 0``, whatever the signed bit;
  
  inverted when negate is set. Product p is the AND of the terms whose bits are
  set in mask p, and is false when mask p is zero. A record qualifies when any
  product is true. Codes are compared as their zero-extended values, which the
 -order-preserving dictionaries make meaningful.
-+order-preserving dictionaries make meaningful. A code is never negative, so a
-+signed term on a coded column with bounds from 0 to 255 gives the unsigned
-+result. Bounds outside that range compare in two's complement there too, and
-+the predicate compiler must not rely on them.
++order-preserving dictionaries make meaningful, so a term on a coded column
++compares unsigned whatever its signed bit.
  
  Each payload beat loads its slots into every lane as it passes, so records of
  packets accepted before the program are evaluated with the old slots and those
+--- a/rtl/pfe.sv
++++ b/rtl/pfe.sv
+@@ -146,9 +146,15 @@
+   );
+ 
+   // PREDICATE LANES
++  // The first lane's sign inversions serve every lane.
++  // verilator lint_off UNUSEDSIGNAL
++  logic [3:0][TERMS-1:0] lane_flip;
++  // verilator lint_on UNUSEDSIGNAL
++
+   for (genvar i = 0; i < 4; i++) begin : g_lane
+     pfe_lane #(
+-      .TERMS (TERMS)
++      .TERMS       (TERMS),
++      .SIGN_SOURCE (i == 0)
+     ) u_lane (
+       .clk                (clk_core),
+       .reset              (reset_core),
+@@ -159,6 +165,8 @@
+       .split_columns      (split_columns[i]),
+       .split_program      (split_program),
+       .split_program_beat (split_program_beat),
++      .shared_flip        (lane_flip[0]),
++      .lane_flip          (lane_flip[i]),
+       .lane_qualify_next  (lane_qualify_next[i]),
+       .lane_tag           (lane_tag[i]),
+       .lane_columns       (lane_columns[i])
+--- a/rtl/pfe_lane.sv
++++ b/rtl/pfe_lane.sv
+@@ -1,6 +1,7 @@
+ // Predicate lane with its own program copy and edge 2 and edge 3 registers.
+ module pfe_lane #(
+-  parameter int TERMS = 11
++  parameter int TERMS = 11,
++  parameter bit SIGN_SOURCE = 1'b0
+ ) (
+   input  logic         clk,
+   input  logic         reset,
+@@ -13,6 +14,8 @@
+   input  logic [255:0] split_columns,
+   input  logic         split_program,
+   input  logic [2:0]   split_program_beat,
++  input  logic [TERMS-1:0] shared_flip,
++  output logic [TERMS-1:0] lane_flip,
+ 
+   // COMPACTOR
+   output logic         lane_qualify_next,
+@@ -60,20 +63,39 @@
+   // registers its own operand beside the input columns.
+   logic [TERMS-1:0] term_match;
+   logic [TERMS-1:0] term_negate;
++  // verilator lint_off UNUSEDSIGNAL
++  logic [TERMS-1:0] term_flip_next;
++  // verilator lint_on UNUSEDSIGNAL
++  logic [TERMS-1:0] flip_n;     // edge 2 sign inversion, complement
+ 
+   for (genvar t = 0; t < TERMS; t++) begin : g_term
+-    pfe_term u_term (
++    pfe_term #(
++      .SIGN_SOURCE (SIGN_SOURCE)
++    ) u_term (
+       .clk           (clk),
+       .scan_en       (scan_en),
+       .load          (advance & input_program & (input_beat == 3'(t / 3)) & !reset),
+       .slot          (input_columns[80*(t%3) +: 70]),
+       .input_clk     (input_clk),
+       .split_columns (split_columns),
++      .split_flags   (split_tag[7:0]),
++      .sign_flip     (shared_flip[t]),
++      .sign_flip_next (term_flip_next[t]),
+       .match         (term_match[t]),
+       .invert        (term_negate[t])
+     );
+   end
+ 
++  // Stored inverted, so that the scan flop's inverting output gives it.
++  if (SIGN_SOURCE) begin : g_flip
++    always_ff @(posedge input_clk)
++      flip_n <= ~term_flip_next;
++  end else begin : g_no_flip
++    assign flip_n = '1;
++  end
++
++  assign lane_flip = ~flip_n;
++
+   // PRODUCT MASKS
+   logic                 mask_clk;
+   logic                 mask_load;
 --- a/rtl/pfe_term.sv
 +++ b/rtl/pfe_term.sv
-@@ -17,9 +17,7 @@
+@@ -1,11 +1,16 @@
+ // One predicate term with its own copy of the term fields.
+-module pfe_term (
++module pfe_term #(
++  parameter bit SIGN_SOURCE = 1'b0
++) (
+   input  logic         clk,
+   input  logic         scan_en,
+   input  logic         load,
+   input  logic [69:0]  slot,
+   input  logic         input_clk,
+   input  logic [255:0] split_columns,
++  input  logic [7:0]   split_flags,
++  input  logic         sign_flip,
++  output logic         sign_flip_next,
+   output logic         match,
+   output logic         invert
+ );
+@@ -17,9 +22,7 @@
    logic [7:0]  column_select;  // one-hot column
    logic        equality;
    logic        negate;
@@ -43,16 +149,24 @@
  
    pfe_clock_gate u_field_gate (
      .clk         (clk),
-@@ -34,7 +32,7 @@
+@@ -34,7 +37,15 @@
      column_select <= 8'b0000_0001 << slot[66:64];
      equality <= slot[67];
      negate <= slot[68];
 -    signed_compare <= slot[69];
-+    signed_compare_n <= !slot[69] | slot[67];
++  end
++
++  // Only the first lane's terms keep the signed bit, since their sign
++  // inversions serve every lane.
++  if (SIGN_SOURCE) begin : g_sign
++    always_ff @(posedge field_clk)
++      signed_compare_n <= !slot[69] | slot[67];
++  end else begin : g_no_sign
++    assign signed_compare_n = 1'b1;
    end
  
    // COLUMN SELECT
-@@ -72,12 +70,31 @@
+@@ -72,12 +83,33 @@
    logic in_range;
    logic masked_equal;
  
@@ -62,21 +176,23 @@
 -                      | ((value[31] == high_bound[31]) & !greater(value[30:0], high_bound[30:0]));
 +  // SIGN
 +  // A signed range compare inverts bit 31 on both sides, which maps two's
-+  // complement order onto unsigned order. A code is zero-extended, so it is
-+  // never negative, and code bounds give the unsigned result unchanged. Bit 31
-+  // is inverted wherever it is used, so that the inversion can sit on the
-+  // register outputs, and the signed bit is held clear for masked equality,
-+  // so that its mask keeps bit 31. The bit is stored inverted, like the
-+  // operand, so that the scan flop's inverting output gives it.
-+  logic signed_range;
++  // complement order onto unsigned order. A coded column compares its
++  // zero-extended code unsigned, so the inversion is held off when the term's
++  // column is coded in the record's page. Every lane holds the same program
++  // and the records of one beat come from one page, so the first lane computes
++  // the inversion from the edge 1 flags and registers it for all four lanes
++  // (sign_flip). It is held clear for masked equality, so that the mask keeps
++  // bit 31.
++  logic coded_column;
 +  logic value_sign;
 +  logic low_sign;
 +  logic high_sign;
 +
-+  assign signed_range = !signed_compare_n;
-+  assign value_sign = value[31] ^ signed_range;
-+  assign low_sign = low_bound[31] ^ signed_range;
-+  assign high_sign = high_bound[31] ^ signed_range;
++  assign coded_column = |(column_select & split_flags);
++  assign sign_flip_next = !signed_compare_n & !coded_column;
++  assign value_sign = value[31] ^ sign_flip;
++  assign low_sign = low_bound[31] ^ sign_flip;
++  assign high_sign = high_bound[31] ^ sign_flip;
 +
 +  assign above_low = (value_sign & !low_sign)
 +                     | ((value_sign == low_sign) & !greater(low_bound[30:0], value[30:0]));

@@ -138,10 +138,11 @@ set route_layers {M2 M7}
 set congestion_iterations 50
 set route_end_iteration 64
 
-# ECO ROUTING
-# An ECO routes beside held wiring, where the router stalls within a few
-# passes on markers against held nets. Each round therefore stops after ten
-# passes, and the held nets that its markers name may move in the next.
+# ECO ROUTING BESIDE HELD WIRING
+# Read only by flow/scripts/eco_route.sh, which make does not run. Beside held
+# wiring the router stalls within a few passes on markers against held nets,
+# so each round stops after ten passes, and the held nets that its markers
+# name may move in the next.
 set eco_route_iterations 10
 
 # MARGIN TARGETS

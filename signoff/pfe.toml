@@ -29,16 +29,10 @@ stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched by placement, so the scan ports are wired only in the layout"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_host_n"]
-to = ["u_core_reset.port_enable", "u_host_reset.port_enable"]
-reason = "each port enable is cleared straight from its raw reset, so page_tready and host_tvalid fall the moment the reset is asserted and no transfer completes in it; its D input is the synchronized reset, which is still asserted when the clear is released, so the flop cannot go metastable"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_host_n"]
 modes = ["func"]
-reason = "asynchronous resets, each released through its own two-flop synchronizer and used synchronously after it"
+reason = "asynchronous resets, each entering only the first stage of its own two-flop synchronizer; the domain's reset and port enable flops are both loaded from the synchronizer's output, so no transfer completes once the logic behind a port is in reset"
 
 [[crossing]]
 scheme = "other"

@@ -693,60 +693,124 @@ proc eco1_edits {} {
 proc eco2_edits {} {
   global block new_flops flip_gates
   set flip_gates {}
-  set terms 0
+  set lane_paths {}
   for {set lane 0} {[llength [flops_matching "^[literal "g_lane\[$lane\].u_lane/"]"]] > 0} {incr lane} {
-    set lane_path "g_lane\[$lane\].u_lane"
-    for {set term 0} {[llength [flops_matching "^[literal "$lane_path/g_term\[$term\].u_term/low_bound\[31\]"]"]] > 0} {incr term} {
-      set term_path "$lane_path/g_term\[$term\].u_term"
-      set pattern "^[literal $term_path]/"
-      set low [lindex [flops_matching "${pattern}low_bound\\\[31\\\]"] 0]
-      set high [lindex [flops_matching "${pattern}high_bound\\\[31\\\]"] 0]
-      set operand [lindex [flops_matching "${pattern}value_n\\\[31\\\]"] 0]
-      set equality [lindex [flops_matching "${pattern}equality"] 0]
-      if {$high eq "" || $operand eq "" || $equality eq ""} {
-        error "$term_path lacks a bound, operand or equality flop"
+    lappend lane_paths "g_lane\[$lane\].u_lane"
+  }
+  set first_lane [lindex $lane_paths 0]
+  if {$first_lane eq ""} {
+    error "no lane found"
+  }
+
+  # Edge 1 page flags of the first lane, at the D pins of its edge 2 tag
+  # flops, and their complements, shared by every term.
+  set flags_n {}
+  set flag_inverters {}
+  for {set column 0} {$column < 8} {incr column} {
+    set tag [flops_matching "^[literal "$first_lane/input_tag\[$column\]"]\\$"]
+    if {[llength $tag] != 1} {
+      error "$first_lane/input_tag\[$column\] is not one flop"
+    }
+    set complement [new_net]
+    lappend flag_inverters [add_cell INVx1_ASAP7_75t_L [dict create A [pin_net [lindex $tag 0] D] Y $complement]]
+    lappend flags_n $complement
+  }
+
+  set terms 0
+  for {set term 0} {[llength [flops_matching "^[literal "$first_lane/g_term\[$term\].u_term/low_bound\[31\]"]"]] > 0} {incr term} {
+    set term_path "$first_lane/g_term\[$term\].u_term"
+    set pattern "^[literal $term_path]/"
+    set equality [lindex [flops_matching "${pattern}equality"] 0]
+    set low [lindex [flops_matching "${pattern}low_bound\\\[31\\\]"] 0]
+    if {$equality eq "" || $low eq ""} {
+      error "$term_path lacks a bound or equality flop"
+    }
+    set field_peers [flops_matching "${pattern}(low_bound|high_bound|column_select|equality|negate)"]
+    set operand_peers [flops_matching "${pattern}value_n"]
+
+    # Slot bit 67, found behind any buffers, gives the column of bit 69.
+    set equality_net [unbuffered [pin_net $equality D]]
+    set equality_bit [plain [$equality_net getName]]
+    if {![regexp "^[literal $first_lane]/input_columns\\\[(\\d+)\\\]$" $equality_bit -> column]} {
+      error "$term_path/equality is loaded from $equality_bit, not from the lane input columns"
+    }
+    set slot_bit [net "$first_lane/input_columns\[[expr {$column + 2}]\]"]
+    set slot_driver [$slot_bit getFirstOutput]
+    if {$slot_driver eq "NULL" || ![string match INV* [[[$slot_driver getInst] getMaster] getName]]} {
+      error "[plain [$slot_bit getName]] is not driven by an inverter"
+    }
+    set slot_complement [pin_net [$slot_driver getInst] A]
+
+    # Sign flop, loaded with the complement of signed and not equality, so
+    # that its output is the signed range bit.
+    set name [string range [$low getName] 0 [string last / [$low getName]]]
+    set sign_load [new_net]
+    set signed_range [new_net]
+    set sign [add_cell SDFHx1_ASAP7_75t_L [dict create D $sign_load QN $signed_range] "${name}signed_compare_n\$_DFF_P_"]
+    set sign_gate [add_cell OR2x2_ASAP7_75t_L [dict create A $slot_complement B $equality_net Y $sign_load]]
+    lappend new_flops $sign $field_peers
+
+    # Coded column: the column select flops hold the complement of the
+    # one-hot select, so each pair of columns is one OAI22 on the select and
+    # flag complements.
+    set pairs {}
+    set pair_gates {}
+    for {set column 0} {$column < 8} {incr column 2} {
+      set selects {}
+      foreach bit [list $column [expr {$column + 1}]] {
+        set select [flops_matching "${pattern}column_select\\\[$bit\\\]"]
+        if {[llength $select] != 1} {
+          error "$term_path/column_select\[$bit\] is not one flop"
+        }
+        lappend selects [pin_net [lindex $select 0] QN]
       }
-      set peers [flops_matching "${pattern}(low_bound|high_bound|column_select|equality|negate)"]
+      set pair [new_net]
+      lappend pair_gates [add_cell OAI22xp5_ASAP7_75t_L [dict create A1 [lindex $selects 0] A2 [lindex $flags_n $column] \
+        B1 [lindex $selects 1] B2 [lindex $flags_n [expr {$column + 1}]] Y $pair]]
+      lappend pairs $pair
+    }
+    set raw_column [new_net]
+    set coded_gate [add_cell NOR4xp25_ASAP7_75t_L [dict create A [lindex $pairs 0] B [lindex $pairs 1] \
+      C [lindex $pairs 2] D [lindex $pairs 3] Y $raw_column]]
 
-      # Slot bit 67, found behind any buffers, gives the column of bit 69.
-      set equality_net [unbuffered [pin_net $equality D]]
-      set equality_bit [plain [$equality_net getName]]
-      if {![regexp "^[literal $lane_path]/input_columns\\\[(\\d+)\\\]$" $equality_bit -> column]} {
-        error "$term_path/equality is loaded from $equality_bit, not from the lane input columns"
+    # Sign inversion for every lane, registered at edge 2 with the first
+    # lane's operands and stored complemented.
+    set flip_load [new_net]
+    set flip [new_net]
+    set flip_gate [add_cell NAND2xp5_ASAP7_75t_L [dict create A $signed_range B $raw_column Y $flip_load]]
+    set flip_flop [add_cell SDFHx1_ASAP7_75t_L [dict create D $flip_load QN $flip] "$first_lane/flip_n\[$term\]\$_DFF_P_"]
+    lappend new_flops $flip_flop $operand_peers
+
+    set flips {}
+    foreach lane_path $lane_paths {
+      set lane_pattern "^[literal "$lane_path/g_term\[$term\].u_term"]/"
+      set lane_low [lindex [flops_matching "${lane_pattern}low_bound\\\[31\\\]"] 0]
+      set lane_high [lindex [flops_matching "${lane_pattern}high_bound\\\[31\\\]"] 0]
+      set lane_operand [lindex [flops_matching "${lane_pattern}value_n\\\[31\\\]"] 0]
+      if {$lane_low eq "" || $lane_high eq "" || $lane_operand eq ""} {
+        error "$lane_path/g_term\[$term\] lacks a bound or operand flop"
       }
-      set slot_bit [net "$lane_path/input_columns\[[expr {$column + 2}]\]"]
-
-      set slot_driver [$slot_bit getFirstOutput]
-      if {$slot_driver eq "NULL" || ![string match INV* [[[$slot_driver getInst] getMaster] getName]]} {
-        error "[plain [$slot_bit getName]] is not driven by an inverter"
-      }
-      set slot_complement [pin_net [$slot_driver getInst] A]
-
-      # Sign flop, loaded with the complement of signed and not equality
-      set name [string range [$low getName] 0 [string last / [$low getName]]]
-      set load [new_net]
-      set flip [new_net]
-      set sign [add_cell SDFHx1_ASAP7_75t_L [dict create D $load QN $flip] "${name}signed_compare_n\$_DFF_P_"]
-      set gate [add_cell OR2x2_ASAP7_75t_L [dict create A $slot_complement B $equality_net Y $load]]
-      lappend new_flops $sign $peers
-
-      set flips {}
-      foreach flop [list $operand $low $high] {
+      foreach flop [list $lane_operand $lane_low $lane_high] {
         set tree [pin_net $flop QN]
         set raw [detach_driver [$flop findITerm QN]]
         lappend flips [add_cell XOR2x1_ASAP7_75t_L [dict create A $raw B $flip Y $tree]]
       }
-      foreach cell [concat $flips [list $sign $gate]] {
-        place_near_loads $cell
-      }
-      lappend flip_gates {*}$flips
-      incr terms
     }
+
+    # Each cell goes to the middle of its loads, so loads come first.
+    foreach cell [concat $flips [list $flip_flop $flip_gate $coded_gate] $pair_gates [list $sign $sign_gate]] {
+      place_near_loads $cell
+    }
+    lappend flip_gates {*}$flips
+    incr terms
   }
   if {$terms == 0} {
     error "no term found"
   }
-  puts "ECO 2: $terms terms given a signed_compare_n flop"
+  foreach cell $flag_inverters {
+    place_near_loads $cell
+  }
+  puts "ECO 2: $terms terms given a sign flop and a shared sign inversion flop"
 }
 
 # REPAIR ON THE ECO CELLS
