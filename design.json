@@ -62,10 +62,10 @@
       "+test=packets",
       "+test=backpressure",
       "+test=mixed +seed=1",
-      "+test=core_reset",
-      "+test=host_reset",
-      "+test=joint_reset",
-      "+test=close_resets",
+      "+test=core_reset,host_reset",
+      "+test=joint_reset,close_resets",
+      "+test=reset_edges",
+      "+test=open_packet_resets",
       "+test=random_resets +seed=1",
       "+test=random_resets +seed=2 +verilator+rand+reset+2"
     ]

@@ -102,15 +102,15 @@ it then stood.
    * - R2-2
      - high
      - An asynchronous reset assertion into the D logic of the write strobe could corrupt a pointer that must survive the reset.
-     - Internal resets are synchronized in assertion as well as release. Only the port enable is cleared asynchronously.
+     - Internal resets are synchronized in assertion as well as release. The port enable is a flop beside the reset flop behind the synchronizer (R4-1).
      - reset runs asserting each reset at offsets within a cycle
-     - closed in simulation; metastability itself is not simulated
+     - closed in simulation (``test=reset_edges``); metastability itself is not simulated
    * - R2-3
      - medium
      - After a core reset in mid-packet, the next page beat was decoded as a header.
-     - The source finishes the packet. An in-packet flag survives a core reset alone, and the rest of the packet is discarded.
-     - core reset in mid-packet with the source finishing the packet
-     - closed: ``test=core_reset`` passes
+     - The page source is reset with ``rst_core_n``, so every core reset ends an open packet on both sides and the first beat after it is a header (R4-2 replaced an in-packet flag that survived a core reset alone).
+     - core reset in mid-packet, and resets at every overlap with a packet open
+     - closed: ``test=core_reset`` and ``test=open_packet_resets`` pass
    * - R2-4
      - medium
      - The second ECO's XOR on the comparators' bit-31 inputs had no timing reserve.
@@ -136,9 +136,9 @@ Later work raised the cases below, and each changed the design or the flow.
    * - R3-1
      - high
      - With the second ECO, a term with the signed bit set on a coded column and a bound of 2^31 or more (a range of -100 to 100, or 0 to all ones) compared signed, where a coded column compares unsigned.
-     - First, the term held the sign inversion off when its column was coded in the record's page, from the lane's edge 2 tag and its one-hot column select. That cost eight cells a term (352), and the repair on the routed first ECO took the change to 540 cells against the specification's 400. The gating was then withdrawn, as the plan has it: a code is never negative, so code bounds (0 to 255) give the unsigned result without it, and the interface specification now states that bounds of 2^31 or more on a coded column compare in two's complement when the bit is set.
-     - the second ECO's directed cases in ``test=packets``, with the two coded cases whose bounds lie outside the codes changed to the new definition
-     - changed, not fixed: the case as first stated is no longer a fault by definition. The second ECO's bench passes on its patched copy with five cells a term (220)
+     - The first lane holds each term's signed bit and computes the sign inversion from its edge 1 page flags and one-hot column select, holding it off on a coded column, and registers it at edge 2 for all four lanes, since every lane holds the same program and the records of one beat come from one page. That costs nine cells a term once (99 at ``TERMS`` = 11) and three XOR gates in each lane copy, where gating in every lane copy from its edge 2 tag cost eight cells a copy (352) and took the routed change to 540 cells.
+     - the second ECO's bench with a signed range of 0xFFFFFF00 to 16 on a coded column (``test=packets``)
+     - closed in simulation: the case fails on the earlier patch (17 of 32 records qualified) and passes on this one
    * - R3-2
      - high
      - The tree builder placed each clock gate at its own depth, so ``clk_core`` spread over 190 ps at SS after routing (run 02) and hold repair took 7,983 buffers.
@@ -160,6 +160,36 @@ Later work raised the cases below, and each changed the design or the flow.
    * - R3-5
      - medium
      - Routing only the changed nets after a post-route repair or an ECO stops on SE and SI pins of unchanged scan flops (DRT-1231), and once those nets are routed from nothing it leaves markers against unchanged wires (1,019 on run 06's repair, 178 on the first ECO on run 05's base).
-     - The post-route repair routes the whole design again from the guides, with 25 ps of setup and 15 ps of hold margin, and a threshold swap stage closes the last few picoseconds without moving a wire. The ECO stage routes only the nets whose pins changed: every other net is held as special wiring, each round runs in a process of its own (the router kept a stale view of nets that changed between special and regular within one session), nets that markers name may move in the next round, and a check with every net regular catches the rules that the router does not check against special wiring.
+     - The post-route repair routes the whole design again from the guides, with 25 ps of setup and 15 ps of hold margin, and a threshold swap stage closes the last few picoseconds without moving a wire. The ECO stage routes the whole design again too. A stage that holds every unchanged net as special wiring and routes the changed nets in rounds (``flow/scripts/eco_route.sh``, not run by make) came down to 4 router markers on the first ECO and did not clear them (run 11).
      - the post-route repair of run 06, the first ECO on run 10's base (run 11)
-     - closed for the base (run 06); open for the ECOs: on the first ECO the new stage came down to 4 router markers and did not clear them (run 11), and the second ECO has not been built with it
+     - closed for the base (run 06); open for the ECOs, which route every net again
+   * - R4-1
+     - high
+     - With 17 rows in the host FIFO and row 0x7F on the port, ``rst_host_n`` falling inside the setup window of a ``clk_host`` edge changed ``host_tvalid``, and with it the eight read pointer flops, which survive the reset, so the pointer could settle to any mix of 0x7F and 0x80 (rows lost, or 145 sent where 17 were due). The page port's handshake into the splitter's in-packet flag had the same structure.
+     - The port enable is loaded from the synchronizer's output beside the domain's reset flop, so a port closes on the clock edge after which its logic is in reset. The raw reset reaches only the synchronizer's first stage.
+     - ``test=reset_edges``: each reset at 16 offsets across a cycle with a transfer under way, the port outputs changing only after clock edges and every beat counted once
+     - closed in simulation: the run fails on the earlier RTL (``page_tready`` changed between ``clk_core`` edges, rows delivered twice) and passes on this one; metastability itself is not simulated
+   * - R4-2
+     - medium
+     - A page packet open at a core reset followed 10 host cycles later by a host reset: a flush during the core reset cleared the in-packet flag, so the tail that the source finished after the reset was decoded as a header (a payload beat with byte 0 = 0x03 rewrote eight dictionary words). With the host reset after the core reset's release, the tail was discarded instead, and the page source could not tell which.
+     - Every core reset ends an open page packet on both sides. The page source is reset with ``rst_core_n``, as AXI4-Stream has it, and the in-packet flag is gone.
+     - ``test=open_packet_resets``: the host reset swept from before the core reset to after its release with a packet open
+     - closed: the run fails on the earlier RTL (the page sent after the resets got no trailer) and passes on this one
+   * - R4-3
+     - high
+     - A page taken right behind a dictionary load of 32 payload beats had its records written 64 core cycles (base) or 88 (first ECO) after their beats, because the port took the page while payload entries waited at the queue head for eight cycles each.
+     - After the last beat of a dictionary load, ``page_tready`` stays low until the skid buffer and the record queue have been empty for five cycles in a row.
+     - ``tests/run_latency.sh``, with beats taken behind a dictionary load
+     - closed: 64 cycles on the earlier RTL, at most 7 on this one
+   * - R4-4
+     - medium
+     - A burst that the port takes outside the throughput condition waits in the eight-entry queue: two stride-8 beats of four qualifying records each, taken on consecutive edges, had their last records written 11 and 12 cycles after their beat, against the specification's 10.
+     - None in the design. Nothing at the port can tell in time how many records of a beat will qualify. The worst figure is given in the interface specification (Latency) and stays open as a miss.
+     - ``tests/run_latency.sh``, with bursts the port accepts, failing above the listed figure
+     - open: 28 cycles at most (``latency_burst_cycles`` in ``signoff/pending``)
+   * - R4-5
+     - medium
+     - The threshold swap stages read every positive hold slack as zero, so a round that took the worst hold from +8.5 ps to +0.1 ps was kept.
+     - ``hold_slack`` returns the true worst slack over both corners and both scan enable cases.
+     - ``tests/hold_slack_test.tcl`` (in CI)
+     - closed: fails on the old procedure, passes on the new one

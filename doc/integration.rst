@@ -184,8 +184,8 @@ host FIFO, whose macros are written in ``clk_core`` and read in ``clk_host``,
 with Gray pointers and a flush handshake through two-flop synchronizers.
 
 Both resets are active low and asserted asynchronously, and each is
-synchronized in its own domain. Both clocks must be running while either
-reset is asserted.
+synchronized in its own domain, in assertion as well as release. Both clocks
+must be running while either reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -196,14 +196,15 @@ reset is asserted.
      - What the ports show
    * - ``rst_core_n``
      - 32 ``clk_core`` cycles
-     - ``page_tready`` is low from the moment the reset is asserted, and the
-       port accepts beats again a few cycles after release. The source must
-       still finish a page packet that was open.
+     - ``page_tready`` falls on the third ``clk_core`` edge after assertion
+       (the fourth at most) and is high again by the fifth edge after
+       release. The page source is reset with ``rst_core_n`` and drops a
+       packet that was open.
    * - ``rst_host_n``
      - 32 ``clk_host`` cycles
-     - ``host_tvalid`` is low from the moment the reset is asserted and for at
-       least 16 host cycles after release. An open host packet is discarded up
-       to its last beat.
+     - ``host_tvalid`` falls on the third ``clk_host`` edge after assertion
+       (the fourth at most) and stays low for at least 16 host cycles after
+       release. An open host packet is discarded up to its last beat.
    * - both together
      - 32 ``clk_host`` cycles
      - This is the power-up reset, with both asserted at once. The host FIFO
@@ -219,13 +220,11 @@ The top balances its own tree against the block's insertion delay, and the
 port budgets count from it. The table gives the late arrival at every
 register and macro clock pin, from the clock port, with the extracted
 parasitics of the flow at each corner (``tools/clock_report.tcl``). An ECO
-keeps the tree's cells and places. The ECO revisions delivered so far were
-routed again as a whole, clock wires included, so their sinks moved by a few
-picoseconds. The ECO stage now holds the wiring of every net whose pins the
-ECO does not change, and only a clock leaf that gains or loses a flop is
-routed again. Our own checks compare every sink with the revision before at
-SS and fail on one that moved by more than 1 ps, other than the flops that
-the ECO adds or removes, and that miss is open for both ECO revisions.
+keeps the tree's cells and places, but the ECO stage routes the whole design
+again, clock wires included, so the sinks move by a few picoseconds. Our own
+checks compare every sink with the revision before at SS and fail on one that
+moved by more than 1 ps, other than the flops that the ECO adds or removes,
+and that miss is open for both ECO revisions.
 
 .. include:: clock_insertion.inc
 
@@ -237,7 +236,7 @@ chain flops have only an inverting output, so a chain may invert its data.
 ``scan_en`` is also the test enable of every clock gate and must be low in
 functional operation. Its tree is buffered inside the block, and its delay
 from the port and worst slew are given under Clock insertion. Exact lengths are taken from the final netlist of each
-revision. ECO 2 adds one flop a term (44 at ``TERMS`` = 11), and these join
+revision. ECO 2 adds two flops a term (22 at ``TERMS`` = 11), and these join
 existing chains, so its lengths differ from the base.
 
 .. list-table::
@@ -269,22 +268,25 @@ Latency and throughput
 The page port accepts a beat in every core cycle in which ``page_tvalid`` and
 ``host_tready`` are high and the throughput condition holds: in any five
 consecutive core cycles, the beats accepted produce at most four host beats
-(records, trailers and replies). Outside that condition, and for eight core
-cycles per dictionary load payload beat, ``page_tready`` falls and no beat is
-lost. The host port sends at most one beat per host cycle.
+(records, trailers and replies). Outside that condition ``page_tready`` falls
+and no beat is lost. The interface specification (Throughput) gives what the
+port does during and after a dictionary load. The host port sends at most one
+beat per host cycle.
 
-Every record is written into the host FIFO at most 10 core cycles after the
-edge that accepted its page beat, and every trailer at most 10 core cycles
-after the page's last beat. The first record of a beat is written at edge 6,
-the fourth at edge 9 and a trailer behind four records at edge 10. From the
-FIFO write, a row reaches ``host_tdata`` through the two-flop synchronizer of
-the write pointer and the fetch and output stages of the host side, which the
-specification does not bound. The FIFO holds 128 beats.
+Under the throughput condition, every record is written into the host FIFO at
+most 10 core cycles after the edge that accepted its page beat, and every
+trailer at most 10 core cycles after the page's last beat. A burst that the
+port takes outside the condition waits in the eight-entry record queue, and
+its records are written within 28 core cycles. The controller's page
+completion tracker must allow 28 cycles for pages that can exceed the
+condition. The interface specification (Latency) gives the edges from a FIFO
+write to ``host_tvalid``.
 
 ================================ ============ ============================
 Figure                           Target       Testbench, base (bd2ad24)
 ================================ ============ ============================
-Latency, worst case              10 cycles    10 cycles
+Latency, throughput condition    10 cycles    10 cycles
+Latency, bursts beyond it        10 cycles    28 cycles (miss)
 Latency, workload maximum        10 cycles    10 cycles
 Page beats per 1000 core cycles  1000         1000
 Same, 20% random selectivity                  978.4
@@ -318,17 +320,13 @@ written from each revision's own database.
        Packet formats, latency and the throughput condition are unchanged.
    * - ECO 2
      - Signed compare in ``pfe_term``. Bit 69 of a term slot makes the range
-       compare two's complement, and one flop per term holds it.
-     - A range term with the bit set compares as two's complement. Masked
-       equality is unchanged, and so is a coded column with code bounds
-       (0 to 255).
-
-The predicate compiler must note one rule of ECO 2. A coded column's value
-is its 8-bit code, zero-extended to 32 bits. With the signed bit set, a
-range term on such a column compares in two's complement like any other, so
-a bound of 2^31 or more is taken as negative and every code lies above it.
-A term on a coded column should therefore either leave the signed bit clear
-or keep both bounds within the codes (0 to 255), where both readings agree.
+       compare two's complement on a raw column. The first lane holds the bit
+       and registers each term's sign inversion for all four lanes, two flops
+       a term.
+     - A range term with the bit set compares as two's complement when its
+       column is raw in the record's page. Masked equality is unchanged, and
+       a coded column compares its zero-extended code unsigned whatever the
+       bit.
 
 Estimates
 ---------

@@ -53,6 +53,8 @@ Type   Packet            Payload
 0x04   status read       none
 ====== ================= =========================================
 
+Reserved bits and bytes, and header bytes that no table lists, are ignored.
+
 Page
 ~~~~
 
@@ -208,34 +210,74 @@ condition: in any five consecutive core cycles, the beats accepted produce at
 most four host beats (records, trailers and replies). The testbench's workload
 run measures this as ``page_beats_per_kcycle``, 1000 times the beats accepted
 over the core cycles from the first accepted beat to the last, and it must be
-1000. Outside the condition, and while a dictionary load is being written, the
-queue fills and ``page_tready`` falls; no beat is lost.
+1000. Outside the condition the queue fills and ``page_tready`` falls, and no
+beat is lost.
 
-A dictionary load payload beat takes eight core cycles, one word a cycle,
-because the dictionaries are single-port.
+Each dictionary load payload beat is written one word a cycle, because the
+dictionaries are single-port, so it holds the record queue head for eight core
+cycles. The port takes a load's beats while the pipeline and the queue have
+room. On an idle block it takes the header and 13 payload beats back to back
+and then one payload beat every eight core cycles. After the last beat of a
+load, ``page_tready`` stays low until every word of the load is written and the
+record queue has been empty for five cycles in a row, so the next packet
+starts on an empty pipeline.
 
 Latency
 -------
 
-Under the throughput condition, with the host FIFO not full and no dictionary
-load being written, every record is written into the host FIFO at most 10 core
-cycles after the edge that accepted its page beat, and every trailer at most 10
-core cycles after the edge that accepted the page's last beat. The first record
-of a beat is written at edge 6, the fourth at edge 9, and a trailer behind four
-records at edge 10. The host FIFO holds 128 beats.
+Under the throughput condition, with the host FIFO not full, every record is
+written into the host FIFO at most 10 core cycles after the edge that accepted
+its page beat, and every trailer at most 10 core cycles after the edge that
+accepted the page's last beat. This includes the first packet after a
+dictionary load. The first record of a beat is written at edge 6, the fourth
+at edge 9, and a trailer behind four records at edge 10. The host FIFO holds
+128 beats.
+
+Beats that the port accepts outside the throughput condition wait in the
+record queue, which holds eight entries and writes one a cycle into the FIFO.
+Nothing at the port can tell how many records of a beat will qualify, so such
+a burst is taken. A record or trailer of such a burst is written at most
+28 core cycles after the edge that accepted its beat, with the host FIFO
+not full. For example, a page of stride 8 whose first two data beats carry
+four qualifying records each, taken on consecutive edges, has the last record
+of its second data beat written 12 cycles after that beat was taken. From an
+idle port, the stall reaches ``page_tready`` only after a header and seven data
+beats of four qualifying records have been taken on consecutive edges, and
+rows leave the queue one a cycle, so the last record of the seventh beat is
+written 27 cycles after its beat and the trailer 28 cycles after the page's
+last beat. The controller's page completion tracker must allow 28 cycles where its pages
+can exceed the throughput condition.
+
+With the host side idle, ``host_tvalid`` rises with a row at the fourth
+``clk_host`` edge after the ``clk_core`` edge that writes it, or at the
+fifth when the first host edge falls too close to the write.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and must be held for at least 32 cycles of
-its own clock, with the clocks running. Internally each reset is synchronized
-in its own domain, in assertion as well as release, so no register sees it
-change near a clock edge.
+its own clock, with the clocks running. Each reset enters a two-flop
+synchronizer in its own domain, and the domain's internal reset and its port
+enable are both registered from the synchronizer's output, so they change on
+the same edge. No register but the synchronizer's first stage sees a reset
+change near a clock edge, and a port closes on the edge after which the logic
+behind it is in reset.
 
-While ``rst_core_n`` is low, ``page_tready`` is low, from the moment the reset
-is asserted. While ``rst_host_n`` is low, ``host_tvalid`` is low likewise. So
-neither port completes a transfer during its reset. Each port may transfer again
-from a few cycles after its reset is released.
+``page_tready`` falls on the third ``clk_core`` edge after ``rst_core_n``
+falls, or on the fourth when the fall is too close to the first edge to be
+captured, and stays low until the reset has ended. ``host_tvalid`` falls on
+``clk_host`` edges after ``rst_host_n`` falls in the same way. A transfer at
+an earlier edge completes as usual. A page beat taken there is lost with the
+rest of the core pipeline, and a host beat taken there counts as sent.
+``page_tready`` is high again by the fifth ``clk_core`` edge after
+``rst_core_n`` is released. After a host reset, ``host_tvalid`` rises with a
+waiting row by the 22nd ``clk_host`` edge after ``rst_host_n`` is released.
+
+The page source is reset with ``rst_core_n``, as AXI4-Stream has it. It holds
+``page_tvalid`` low while ``rst_core_n`` is low, drops the rest of a packet that
+was open when the reset was asserted, and starts again with a header. So every
+core reset, alone or with the host reset, ends an open page packet on both
+sides, and the first beat that the port takes after it is a header.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -245,14 +287,13 @@ Core reset alone
 - The product masks are cleared, so no record qualifies until a program is
   loaded again. Term fields and dictionaries are kept. Dictionary words written
   before the reset stay written, and the rest of an interrupted load is lost.
-- If a packet was open on the page port at the reset (its header accepted and
-  not yet its last beat), the page source is expected to finish it. The beats
-  of that packet, through the one with ``page_tlast``, are accepted and
-  discarded after the reset, and the next beat is taken as a header.
-- Rows already in the host FIFO are kept. The host port starts no new beat
-  while the core is in reset and resumes with those rows after it. A beat
-  already presented on ``host_tdata`` when the core reset is asserted stays
-  valid until it is taken, as AXI4-Stream requires.
+- Rows already in the host FIFO are kept. The host port may start new beats
+  from those rows for up to 8 ns (eight ``clk_host`` cycles) after
+  ``rst_core_n`` falls, and then starts none until the core reset has ended.
+  It resumes with those rows by the eighth ``clk_host`` edge after the
+  release. A beat already presented on
+  ``host_tdata`` when the core reset is asserted stays valid until it is
+  taken, as AXI4-Stream requires.
 - If the last row written into the FIFO before the reset was not a trailer or
   reply, the first row written after it is an abort trailer, so the
   interrupted page ends with the abort flag set.
@@ -263,9 +304,11 @@ Host reset alone
 - The host output stage is cleared. Programs, dictionaries and the core side
   are not affected, and the core keeps writing until the FIFO is full.
 - A host packet is open if at least one of its beats was transferred before
-  the reset and its last beat was not. The rest of an open packet, through its
-  last beat, is discarded after the reset. A packet with no beat transferred is
-  sent whole.
+  the reset and its last beat was neither transferred nor discarded. The rest
+  of an open packet, through its last beat, is discarded after the reset. A
+  packet with no beat transferred is sent whole. The host receiver is expected
+  to be reset with ``rst_host_n`` and to drop the beats of a packet that it had
+  partly taken.
 - ``host_tvalid`` stays low for at least 16 host cycles after the reset is
   released.
 
@@ -274,11 +317,13 @@ Both resets together
 
 The resets count as together when both are asserted at once for at least 32
 host cycles. Everything above is cleared, the host FIFO is emptied, no abort
-trailer is written, no page packet counts as open, and both ports start at a
-packet boundary. This is the power-up reset.
+trailer is written, and both ports start at a packet boundary. Term fields and
+dictionary words are kept, as in a core reset alone, and are unknown after
+power-up until loaded. This is the power-up reset.
 
 The resets act alone when one is released at least 32 host cycles before the
-other is asserted. Between these cases either outcome may be seen. In every
+other is asserted. Between these cases either outcome may be seen on the host
+side, while the page port behaves as after any core reset. In every
 case, no row is sent twice, no row is sent that was not written after the last
 emptying of the FIFO, rows keep their order, and every host packet that starts
 after the reset either completes or ends in an abort trailer.
@@ -295,6 +340,7 @@ status read against records in flight            reply follows every older outpu
 two writes to one dictionary address             the later write wins
 FIFO row written and read                        a row is read only after its write, in write order
 core reset against a dictionary load             words written before the reset stay, the rest are lost
+core reset against an open page packet           the packet ends, and the next beat taken is a header
 ================================================ ===============================================
 
 Scan

@@ -48,7 +48,7 @@ Unit boundaries
 ---------------
 
 Page input to splitter (the skid buffer head, combinational from its two
-entries, and the port handshake):
+entries):
 
 ========================== ======= ======================================================
 Signal                     Width   Meaning
@@ -56,21 +56,20 @@ Signal                     Width   Meaning
 ``beat_valid``             1       the skid buffer holds a beat
 ``beat_data``              256     the oldest beat
 ``beat_last``              1       its ``page_tlast``
-``port_accept``            1       a beat moves on the page port at this edge
-``port_last``              1       ``page_tlast`` of that beat
 ========================== ======= ======================================================
 
 The splitter takes the head beat at every edge at which ``advance`` and
 ``beat_valid`` are high, and the skid buffer pops it at the same edge.
 
-The splitter's in-packet flag follows ``port_accept`` and ``port_last``, not the
-skid buffer head, because a core reset clears the skid buffer while the page
-source still finishes the packet it had started. While the core is in reset
-the splitter copies the flag into its packet state with the packet type set to
-none, so the beats after the reset are dropped through the one with
-``page_tlast``. The flag is cleared only by ``flush_clear``, which the host FIFO
-raises in the cycle in which the core clears its write pointer and open-packet
-flag.
+A core reset clears the splitter's packet state, because the page source is
+reset with ``rst_core_n`` and starts again with a header.
+
+After the port takes the last beat of a dictionary load (type 0x03 seen on the
+header at the port), ``pfe_page_in`` holds ``page_tready`` low until its skid
+buffer and the record queue (``head_valid`` low) have been empty for five
+cycles in a row. With the queue empty nothing stalls, so a beat between edges
+1 and 3 reaches the queue within three cycles, and the next packet starts on
+an empty pipeline.
 
 Splitter to lanes (combinational from the edge-1 register, registered at the
 lane inputs at edge 2):
@@ -290,13 +289,14 @@ Resets
 
 ``pfe_reset_sync`` makes two outputs in each domain:
 
-- ``reset``: the raw reset through two plain flops, so assertion and release
-  both happen on clock edges. Every other register uses it synchronously.
-- ``port_enable``: a flop cleared asynchronously by the raw reset, whose D
-  input is the inverse of ``reset``. It gates ``page_tready`` or ``host_tvalid``
-  from the moment the reset is asserted, and releases one cycle after
-  ``reset``. At its asynchronous release its D input is still 0, so it cannot
-  go metastable.
+- ``reset``: the raw reset through two plain synchronizer flops and one more
+  flop, so assertion and release both happen on clock edges. Every other
+  register uses it synchronously.
+- ``port_enable``: a flop beside the ``reset`` flop, loaded with the inverse of
+  the same synchronizer output, so the two change on the same edge. It gates
+  ``page_tready`` or ``host_tvalid``, so a port closes on the edge at which the
+  logic behind it enters reset and opens on the edge at which it leaves it.
+  No handshake into a register that survives the reset changes between edges.
 
 The FIFO pointers are never reset directly, since a pointer that jumps many
 Gray steps while the other side reads it is read as a mix of old and new bits.
@@ -314,8 +314,8 @@ Signal              From      Meaning
 - The host requests while it is in reset and sees ``core_busy``. In a joint
   reset both are constant, so the request is 1 and settles from any start
   state, which the four-state simulation needs.
-- The core clears its write pointer, the open-packet flag and the splitter's
-  in-packet flag only when it sees the request and has been in reset for at
+- The core clears its write pointer and the open-packet flag only when it sees
+  the request and has been in reset for at
   least five cycles. It then raises ``flush_done`` two cycles later and holds it
   while it sees the request, and for at least six cycles after its last clear.
   It writes nothing while it sees the request, holds ``flush_done`` or drives
@@ -338,5 +338,5 @@ missed by the host synchronizer and would leave the write pointer cleared
 under an old read pointer. The first write after a flush moves the write
 pointer three core cycles after ``flush_done`` falls, so the host stops
 copying before it can see the pointer move. The flags that survive a single reset (the core's
-open-packet flag, the splitter's in-packet flag, the host's open-packet flag)
-are cleared only by the flush.
+open-packet flag and the host's open-packet flag) are cleared only by the
+flush.

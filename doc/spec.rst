@@ -91,13 +91,19 @@ Each reset is synchronized in its own domain, in assertion as well as release,
 and used synchronously, because no ASAP7 scan flop has an asynchronous reset
 and because an asynchronous assertion into the D logic of registers that must
 survive the reset (the FIFO pointers, the last flags, the macro write) could
-leave them metastable. The only asynchronous-reset flop in each domain is the
-port enable, which closes ``page_tready`` or ``host_tvalid`` at once and whose D
-input is 0 when its clear is released. Reset lengths, outcomes and the flush
-handshake are given in the interface specification and the microarchitecture
-note. The 32-cycle minimum covers two synchronizer stages in each domain, the
-five-cycle wait on the core side, the two-cycle settle of ``flush_done`` and the
-two-flop return, with margin for the clock ratio.
+leave them metastable. The raw reset enters only the first stage of its
+synchronizer. The port enable, which gates ``page_tready`` or ``host_tvalid``,
+is a flop beside the domain's reset flop, and both are loaded from the
+synchronizer's output, so a port closes on the edge at which the logic behind
+it enters reset. A handshake into a register that survives the reset (the
+FIFO read pointer, the open-packet flags) therefore changes only on clock
+edges. The page source is reset with ``rst_core_n``, so a core reset ends an
+open page packet on both sides and no in-packet state survives it. Reset
+lengths, outcomes and the flush handshake are given in the interface
+specification and the microarchitecture note. The 32-cycle minimum covers the
+three reset stages in each domain, the five-cycle wait on the core side, the
+two-cycle settle of ``flush_done`` and the two-flop return, with margin for the
+clock ratio.
 
 Scan
 ----

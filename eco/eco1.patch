@@ -120,21 +120,23 @@
        "+test=mixed +seed=1",
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -211,6 +211,17 @@
- 1000. Outside the condition, and while a dictionary load is being written, the
- queue fills and ``page_tready`` falls; no beat is lost.
+@@ -213,6 +213,19 @@
+ 1000. Outside the condition the queue fills and ``page_tready`` falls, and no
+ beat is lost.
  
 +The record queue holds eight host beats and passes one to the host FIFO in
-+every cycle after the one that wrote it. A beat is held only when the host
-+beats it produces outnumber the queue entries that are free at the start of
-+its cycle. With the host FIFO not full and no dictionary load being written,
-+the page port therefore also accepts a beat in every cycle while the beats
-+accepted in any n consecutive core cycles produce at most n + 6 host beats, so
-+two beats of four qualifying records each go through back to back. The
-+testbench's random-selectivity run offers bursts up to this bound, at a long-run
-+rate of four host beats in five cycles, and prints ``burst_beats_per_kcycle``,
-+which must be 1000.
++every cycle after the one that wrote it. A beat is held only when its
++qualifying records outnumber the queue entries that are free at the start of
++its cycle, and a page's trailer enters the queue in the next cycle by the same
++rule. With the host FIFO not full and no dictionary load in progress, the page
++port therefore also accepts a beat in every cycle while the beats accepted in
++any n consecutive core cycles produce at most n + 6 host beats, so two beats
++of four qualifying records each go through back to back. Such a burst lies
++outside the five-cycle condition, and its records are written within the burst
++latency given under Latency. The testbench's random-selectivity run offers
++bursts up to this bound, at a long-run rate of four host beats in five cycles,
++and prints ``burst_beats_per_kcycle``, which must be 1000.
 +
- A dictionary load payload beat takes eight core cycles, one word a cycle,
- because the dictionaries are single-port.
- 
+ Each dictionary load payload beat is written one word a cycle, because the
+ dictionaries are single-port, so it holds the record queue head for eight core
+ cycles. The port takes a load's beats while the pipeline and the queue have

@@ -1,6 +1,6 @@
 --- a/tb/pfe_tb.sv
 +++ b/tb/pfe_tb.sv
-@@ -95,6 +95,7 @@
+@@ -98,6 +98,7 @@
    bit [259:0] vector_in  [VECTOR_ROWS];
    bit [259:0] vector_out [VECTOR_ROWS];
    bit         vectors_on = 1'b0;
@@ -8,7 +8,7 @@
    int         vector_emitted = 0;
    int         vector_observed = 0;
    int         vector_count = 0;
-@@ -113,8 +114,8 @@
+@@ -116,8 +117,8 @@
    function automatic void check_observed(bit [255:0] data, bit last);
      if (vector_observed >= vector_count || vector_out[vector_observed][255:0] != data
          || vector_out[vector_observed][256] != last)
@@ -21,7 +21,7 @@
  
 --- a/tb/pfe_tb_scenarios.svh
 +++ b/tb/pfe_tb_scenarios.svh
-@@ -199,10 +199,16 @@
+@@ -194,10 +194,16 @@
      rate = cycles > 0 ? 1000.0 * real'(measured_beats) / real'(cycles) : 0.0;
      $display("FIGURE %s %0.1f", name, rate);
      $display("%s: %0d beats accepted in %0d core cycles", name, measured_beats, cycles);
@@ -39,7 +39,7 @@
    task automatic test_workload();
      int          beats;
      int          pick;
-@@ -264,6 +270,22 @@
+@@ -259,6 +265,22 @@
      drain("random selectivity");
      print_rate("random_beats_per_kcycle");
      report("independent 20% selectivity", rows_before, errors_before);
@@ -62,7 +62,7 @@
    endtask
  
    // VECTORS FROM THE PYTHON MODEL
-@@ -274,8 +296,9 @@
+@@ -269,8 +291,9 @@
      int unsigned errors_before;
      rows_before = reference.rows_observed;
      errors_before = reference.errors;
@@ -74,7 +74,7 @@
      inputs = 0;
      while (inputs < VECTOR_ROWS && !vector_in[inputs][259])
        inputs++;
-@@ -283,7 +306,7 @@
+@@ -278,7 +301,7 @@
      while (vector_count < VECTOR_ROWS && !vector_out[vector_count][259])
        vector_count++;
      if (inputs == 0 || inputs == VECTOR_ROWS || vector_count == VECTOR_ROWS)
@@ -83,7 +83,7 @@
      vectors_on = 1'b1;
      reference.check_vectors = 1'b1;
  
-@@ -295,7 +318,7 @@
+@@ -290,7 +313,7 @@
      if (vector_observed != vector_count || vector_emitted != vector_count)
        fail($sformatf("vectors: %0d host beats in the file, %0d from the bench model, %0d from the design",
                       vector_count, vector_emitted, vector_observed));

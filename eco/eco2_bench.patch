@@ -11,20 +11,21 @@
  def words_to_beat(words):
      beat = 0
      for index, value in enumerate(words):
-@@ -63,9 +67,12 @@
+@@ -63,9 +67,13 @@
          column = (slot >> 64) & 0x7
          masked = (slot >> 67) & 1
          negate = (slot >> 68) & 1
 +        signed = (slot >> 69) & 1
++        coded = (byte(self.header, 2) >> column) & 1
          value = columns[column]
          if masked:
              result = ((value ^ low) & high) == 0
-+        elif signed:
++        elif signed and not coded:
 +            result = to_signed(low) <= to_signed(value) <= to_signed(high)
          else:
              result = low <= value <= high
          return result != bool(negate)
-@@ -357,6 +364,22 @@
+@@ -357,6 +365,22 @@
      stream.dictionary(1, 7, [rng.getrandbits(32) for _ in range(264)])
      stream.page(0, 0x02, [0, 7, 0, 0, 0, 0, 0, 0], [stream.random_beat() for _ in range(8)])
      stream.status()
@@ -49,18 +50,47 @@
  
 --- a/tb/pfe_tb_model.svh
 +++ b/tb/pfe_tb_model.svh
-@@ -118,6 +118,8 @@
+@@ -109,21 +109,25 @@
+       return {10'b0, signed_compare, negate, masked, column, high, low};
+     endfunction
+ 
+-    static function bit term_result(bit [79:0] slot, bit [255:0] columns);
++    // The signed bit applies to raw columns only. A coded column holds a code of
++    // an order-preserving dictionary, which compares unsigned.
++    static function bit term_result(bit [79:0] slot, bit [255:0] columns, bit [7:0] coded);
+       bit [31:0] value;
+       bit        result;
        value = columns[32 * slot[66:64] +: 32];
        if (slot[67])
          result = ((value ^ slot[31:0]) & slot[63:32]) == 32'b0;
-+      else if (slot[69])
++      else if (slot[69] && !coded[slot[66:64]])
 +        result = ($signed(slot[31:0]) <= $signed(value)) && ($signed(value) <= $signed(slot[63:32]));
        else
          result = (slot[31:0] <= value) && (value <= slot[63:32]);
        return result ^ slot[68];
+     endfunction
+ 
+-    static function bit qualifies(program_t predicate, bit [255:0] columns);
++    static function bit qualifies(program_t predicate, bit [255:0] columns, bit [7:0] coded);
+       bit [TERMS-1:0] results;
+       for (int t = 0; t < TERMS; t++)
+-        results[t] = term_result(predicate.slots[t], columns);
++        results[t] = term_result(predicate.slots[t], columns, coded);
+       for (int p = 0; p < 4; p++)
+         if (predicate.masks[p] != '0 && (results & predicate.masks[p]) == predicate.masks[p])
+           return 1'b1;
+@@ -274,7 +278,7 @@
+             columns = record_columns(data, stride, r, packet_header[23:16], packet_header[127:64]);
+             page_evaluated++;
+             count_records++;
+-            if (qualifies(model_program, columns)) begin
++            if (qualifies(model_program, columns, packet_header[23:16])) begin
+               row_t row;
+               row = record_row(columns, packet_header[23:16]);
+               row.first = page_sent == 0;
 --- a/tb/pfe_tb_scenarios.svh
 +++ b/tb/pfe_tb_scenarios.svh
-@@ -423,6 +423,154 @@
+@@ -418,6 +418,200 @@
      stimulus.push_status(0);
    endfunction
  
@@ -95,7 +125,7 @@
 +    for (int i = 0; i < 8; i++) begin
 +      columns = random256();
 +      columns[32 * column +: 32] = coded ? {24'b0, values[i][7:0]} : values[i];
-+      if (pfe_reference::term_result(slot, columns) != expected[i])
++      if (pfe_reference::term_result(slot, columns, flags) != expected[i])
 +        fail($sformatf("signed case %s: the model gives %0d for %08h, where the case has %0d", label,
 +                       !expected[i], values[i], expected[i]));
 +      signed_records += expected[i] ? 4 : 0;
@@ -181,16 +211,15 @@
 +    signed_case("masked equality, whole word", term, 32'h7FFF_FFFF, 32'hFFFF_FFFF, 1'b1, 1'b0, 1'b1, 1'b0, boundary,
 +                '{1, 0, 0, 0, 0, 0, 0, 0});
 +
-+    // Codes are never negative, so code bounds give the unsigned result, and
-+    // bounds outside the codes compare in two's complement
++    // A coded column compares its code unsigned whatever the signed bit
 +    signed_case("coded, code bounds", (term + 1) % TERMS, 32'd10, 32'd200, 1'b0, 1'b0, 1'b1, 1'b1, codes,
 +                '{0, 1, 1, 1, 1, 1, 0, 0});
 +    signed_case("coded, code bounds, unsigned", (term + 1) % TERMS, 32'd10, 32'd200, 1'b0, 1'b0, 1'b0, 1'b1, codes,
 +                '{0, 1, 1, 1, 1, 1, 0, 0});
 +    signed_case("coded, -100 to 100", (term + 2) % TERMS, 32'hFFFF_FF9C, 32'd100, 1'b0, 1'b0, 1'b1, 1'b1, codes,
-+                '{1, 1, 1, 0, 0, 0, 0, 0});
++                '{0, 0, 0, 0, 0, 0, 0, 0});
 +    signed_case("coded, 0 to all ones", (term + 3) % TERMS, 32'h0000_0000, 32'hFFFF_FFFF, 1'b0, 1'b0, 1'b1, 1'b1,
-+                codes, '{0, 0, 0, 0, 0, 0, 0, 0});
++                codes, '{1, 1, 1, 1, 1, 1, 1, 1});
 +
 +    // The bit set, then cleared and set again by later programs, on one term
 +    signed_case("set", term, 32'hFFFF_FF9C, 32'd100, 1'b0, 1'b0, 1'b1, 1'b0, around_zero,
@@ -212,10 +241,57 @@
 +    drain("signed compare");
 +  endtask
 +
++  // Term 0 alone: -256 to 16 signed, on column 3 coded at offset 12 of a
++  // stride-32 page whose records carry codes 0 to 31. Taken as two's
++  // complement the codes 0 to 16 would qualify. A code compares unsigned, so
++  // none does.
++  task automatic signed_coded_column();
++    program_t    predicate;
++    bit [255:0]  data;
++    bit [31:0]   page_id;
++    bit [256:0]  trailer;
++    int          records;
++    int unsigned rows_before;
++    int unsigned errors_before;
++
++    rows_before = reference.rows_observed;
++    errors_before = reference.errors;
++    predicate = stimulus.random_program(1'b0, 0);
++    predicate.slots[0] = pfe_reference::term_slot(32'hFFFF_FF00, 32'd16, 3'd3, 1'b0, 1'b0, 1'b1);
++    predicate.masks = '0;
++    predicate.masks[0] = 1;
++    stimulus.push_program(predicate, PROGRAM_BEATS);
++    stimulus.push_page_header(stimulus.fixed_schema(8'd2, 8'h08, 64'h1C18_1410_0C08_0400), 1'b0);
++    page_id = stimulus.source_q[$].data[63:32];
++    for (int b = 0; b < 32; b++) begin
++      data = random256();
++      data[8 * 12 +: 8] = 8'(b);
++      stimulus.push(data, b == 31);
++    end
++    stimulus.push_status(0);
++    captured_q.delete();
++    capture_on = 1'b1;
++    drain("signed bit on a coded column");
++    capture_on = 1'b0;
++
++    records = 0;
++    trailer = '0;
++    foreach (captured_q[i])
++      if (!captured_q[i][256])
++        records++;
++      else if (captured_q[i][7:0] == 8'hE1 && captured_q[i][63:32] == page_id)
++        trailer = captured_q[i];
++    if (records != 0 || trailer[95:64] != 32'd32 || trailer[127:96] != 32'd0)
++      fail($sformatf("signed bit on a coded column: %0d records qualified (trailer counts %0d of %0d), where codes compare unsigned and none does",
++                     records, trailer[127:96], trailer[95:64]));
++    $display("signed bit on a coded column: %0d of 32 records qualified", records);
++    report("signed bit on a coded column", rows_before, errors_before);
++  endtask
++
    // PACKET TYPES AND MALFORMED CASES
  
    task automatic test_packets();
-@@ -507,6 +655,13 @@
+@@ -502,6 +696,15 @@
  
      rows_before = reference.rows_observed;
      errors_before = reference.errors;
@@ -224,11 +300,24 @@
 +             32 * signed_cases);
 +    report("signed compare at the sign boundary", rows_before, errors_before);
 +
++    signed_coded_column();
++
 +    rows_before = reference.rows_observed;
 +    errors_before = reference.errors;
      predicate = stimulus.accept_all_program();
      predicate.masks = '0;
      stimulus.push_program(predicate, PROGRAM_BEATS);
+--- a/tb/pfe_tb_stimulus.svh
++++ b/tb/pfe_tb_stimulus.svh
+@@ -452,7 +452,7 @@
+             kept = 0;
+             for (int r = 0; r < records; r++) begin
+               columns = pfe_reference::record_columns(data, stride, r, schema.coded, schema.offsets);
+-              if (pfe_reference::qualifies(plan_program, columns)) begin
++              if (pfe_reference::qualifies(plan_program, columns, schema.coded)) begin
+                 if (kept < room)
+                   kept++;
+                 else
 --- a/tests/cases/vectors_in.hex
 +++ b/tests/cases/vectors_in.hex
 @@ -641,4 +641,64 @@
@@ -379,7 +468,7 @@
  0c90a9f13c90a9f13c90a9f13c90a9f13c90a9f13c90a9f130e897dfbc90a9f13
  00ed26b730ed26b730ed26b730ed26b730ed26b730ed26b73623c6d340ed26b73
  00d2191f50d2191f50d2191f50d2191f50d2191f50d2191f558887efd0d2191f5
-@@ -470,5 +460,37 @@
+@@ -470,5 +460,26 @@
  0253302722533027225330272253302722533027225330272bffe5a3e25330272
  0b826a9a4b826a9a4b826a9a4b826a9a4b826a9a4b826a9a487f664c2b826a9a4
  1000000000000000000000000000000000000002000000020d75e102f000000e1
@@ -397,24 +486,13 @@
 +01238bd4d3dcd2cae769eb19c6531d39f000000c81afa92bede78c8fa626169ab
 +0a12265c806cbf85a9a89196faf964a13000000ff500d9c64bbee3b12ba0420bc
 +1000000000000000000000000000000000000000b0000000bb4ee1031000000e1
-+0b1c9b79e04527d03e7e1347eee418cf660a7a7b7a867af81c5630eb95852340e
-+050d58a7a885a4d1cc314c86e02918e152c139c195134adfa7069fb109ef06be9
-+0c24dff4af1dd727bb1c01af4645c68b32c139c19baa34a38e2246d2eeb6f22d5
-+0afbc92e0dab3671972564b4daeff4a2060a7a7b7957267190d1addebbb541b22
-+0db933aed1f8f680ebc5a67a367fb8ac09cc930d318ebd7e0a694f6f1b0b6cbf3
-+0c66ab30def2eafb4ea37be8c02f223763f8b1baae18cc7b8fe93a20d90c0a0f3
-+0678d764a2cf2b34459262df9f8e23c3560fc47fa6890868b987c769b8e9a2140
-+084348bb74917ea77ceac1c0ff0a7157a863043d724a69fd50a652b4fbc003cde
-+091fd3e7bc9dec31a2a8b666da53578c1fb314da069332f079cd3c6abb37ec841
-+0419ddbab9879c997fa0ada2ccf99874e357d6f2e4b2fe095b91b3462781b0e13
-+0f0b491ca8a01ca20640b2742e1c2190560a7a7b708f081efade9c982bdbd955a
-+1000000000000000000000000000000000000000b0000000b97e91032000000e1
-+10000000d0000000d0000000b000001b5000001ef000000232b9e103300000be2
++100000000000000000000000000000000000000000000000b97e91032000000e1
++10000000d0000000d0000000b000001aa000001ef000000232b9e103300000be2
 +0baae74927d3a8b99644ebd9742affb31800000009dafb721f4691051969bcb6f
 +002420a57f72aba97416511521ff58a4effffffff63623ab544d25af8efa03cb2
 +00aa1609e3cd6a48bc84f2e4d3da8925affffff9b26be800cf25aca0077cc4eea
 +00995e99fba535f0a18b54a28ee831864ffffff9c1bb8668a14766d31398ebf7c
 +100000000000000000000000000000000000000040000000b9ad01034000000e1
 +100000000000000000000000000000000000000000000000bab451035000000e1
-+10000000d0000000e0000000b000001b9000002050000002570a3103600000be2
++10000000d0000000e0000000b000001ae000002050000002570a3103600000be2
  80000000000000000000000000000000000000000000000000000000000000000

@@ -11,6 +11,9 @@ module pfe_tb;
   localparam int WINDOW_CYCLES = 5;
   localparam int WINDOW_OUTPUTS = 4;
 
+  localparam int CLOSE_EDGES = 4;            // last edge of its own clock at which a port may transfer in its reset
+  localparam int OPEN_EDGES = 3;             // edges after a release at which the port is still closed
+
   // Assumed where the specification gives no number.
   localparam int CORE_BUSY_CYCLES = 8;       // host cycles for the host side to see a core reset
   localparam int RESUME_CYCLES = 64;         // a port transfers again within this many cycles
@@ -118,20 +121,106 @@ module pfe_tb;
     vector_observed++;
   endfunction
 
+  // RESET EDGES
+  // Edges of each clock counted since its reset fell (while low) or rose
+  // (while high). Both count with nonblocking updates, so every block sees at
+  // edge k the count of the edges before it.
+  int      core_fall_edges = 0;
+  int      core_rise_edges = 1000;
+  int      host_fall_edges = 0;
+  int      host_rise_edges = 1000;
+  realtime core_edge_time = -1.0;
+  realtime host_edge_time = -1.0;
+
+  always @(posedge clk_core) begin
+    core_edge_time = $realtime;
+    core_fall_edges <= rst_core_n ? 0 : core_fall_edges + 1;
+    core_rise_edges <= !rst_core_n ? 0 : core_rise_edges < 1000 ? core_rise_edges + 1 : core_rise_edges;
+  end
+
+  always @(posedge clk_host) begin
+    host_edge_time = $realtime;
+    host_fall_edges <= rst_host_n ? 0 : host_fall_edges + 1;
+    host_rise_edges <= !rst_host_n ? 0 : host_rise_edges < 1000 ? host_rise_edges + 1 : host_rise_edges;
+  end
+
+  // A beat taken at an edge up to the port's closing edge belongs to the time
+  // before the reset, so the model and scoreboard take a reset only after the
+  // last edge at which its port may still transfer.
+  bit core_reset_pending = 1'b0;
+  bit core_reset_applied = 1'b0;
+  int core_reset_kind = RESET_ALONE;
+  bit host_reset_pending = 1'b0;
+  bit host_reset_applied = 1'b0;
+  int host_reset_kind = RESET_ALONE;
+
+  always @(posedge rst_core_n)
+    core_reset_applied = 1'b0;
+
+  always @(posedge rst_host_n)
+    host_reset_applied = 1'b0;
+
+  function automatic void apply_core_reset();
+    core_reset_pending = 1'b0;
+    core_reset_applied = 1'b1;
+    reference.model_core_reset();
+    reference.scoreboard_core_reset(core_reset_kind);
+    if (core_reset_kind == RESET_JOINT && host_reset_applied)
+      reference.scoreboard_joint();
+  endfunction
+
+  function automatic void apply_host_reset();
+    host_reset_pending = 1'b0;
+    host_reset_applied = 1'b1;
+    reference.scoreboard_host_reset(host_reset_kind);
+    if (host_reset_kind == RESET_JOINT && core_reset_applied)
+      reference.scoreboard_joint();
+  endfunction
+
   // PAGE SOURCE
+  // The source is reset with rst_core_n. It drops page_tvalid and the rest of
+  // an open packet when it sees the reset, which is at the fall itself unless
+  // source_lag sets a number of clk_core edges, and it starts again with a
+  // header after the release.
   int unsigned source_idle_percent = 0;
+  int          source_lag = 0;
+  bit          source_awake = 1'b1;
+  bit          source_hold = 1'b0;
+  int          hold_after_beats = 0;
+  logic        source_valid = 1'b0;
   bit          checks_on = 1'b0;
   longint      core_cycle = 0;
   longint      measured_first = -1;
   longint      measured_last = -1;
   int unsigned measured_beats = 0;
   int unsigned beats_accepted = 0;
+  int unsigned beats_in_reset = 0;
+  int unsigned beats_dropped = 0;
+  realtime     accept_time = -1.0;
+  bit          accept_header = 1'b0;     // the last beat taken opened a packet
+  bit          accept_last = 1'b0;
+
+  assign page_tvalid = source_valid & source_awake;
+
+  function automatic void source_reset();
+    int waiting;
+    source_awake = 1'b0;
+    waiting = stimulus.source_q.size();
+    if (stimulus.source_open)
+      stimulus.abandon_packet();
+    beats_dropped += waiting - stimulus.source_q.size();
+  endfunction
 
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
     if (page_tvalid === 1'b1 && page_tready === 1'b1) begin
+      if (!rst_core_n && core_fall_edges >= CLOSE_EDGES)
+        fail($sformatf("page beat accepted at clk_core edge %0d of the core reset", core_fall_edges + 1));
+      if (rst_core_n && core_rise_edges < OPEN_EDGES)
+        fail($sformatf("page beat accepted at clk_core edge %0d after the core reset, while the core is still in it",
+                       core_rise_edges + 1));
       if (!rst_core_n)
-        fail("page beat accepted while rst_core_n is low");
+        beats_in_reset++;
       if (stimulus.source_q.size() == 0)
         fail("page beat accepted with none offered");
       else begin
@@ -144,17 +233,31 @@ module pfe_tb;
         void'(stimulus.source_q.pop_front());
       end
       beats_accepted++;
+      accept_time = $realtime;
+      accept_header = !stimulus.source_open;
+      accept_last = page_tlast;
+      if (hold_after_beats > 0) begin
+        hold_after_beats--;
+        source_hold = hold_after_beats == 0;
+      end
       stimulus.source_open = !page_tlast;
       reference.model_beat(page_tdata, page_tlast);
       if (vectors_on)
         check_emitted();
     end
-    if (stimulus.source_q.size() > 0 && (page_tvalid === 1'b1 && page_tready !== 1'b1 || !chance(source_idle_percent))) begin
-      page_tvalid <= 1'b1;
+    if (core_reset_pending && core_fall_edges + 1 >= CLOSE_EDGES)
+      apply_core_reset();
+    if (!rst_core_n && source_awake && core_fall_edges + 1 >= source_lag)
+      source_reset();
+    else if (rst_core_n)
+      source_awake = 1'b1;
+    if (source_awake && !source_hold && stimulus.source_q.size() > 0
+        && (page_tvalid === 1'b1 && page_tready !== 1'b1 || !chance(source_idle_percent))) begin
+      source_valid <= 1'b1;
       page_tdata <= stimulus.source_q[0].data;
       page_tlast <= stimulus.source_q[0].last;
     end else begin
-      page_tvalid <= 1'b0;
+      source_valid <= 1'b0;
       page_tdata <= '0;
       page_tlast <= 1'b0;
     end
@@ -164,48 +267,61 @@ module pfe_tb;
   int unsigned sink_ready_percent = 100;
   bit          sink_stopped = 1'b0;
   bit          stop_after_last = 1'b0;
+  int          stop_after_rows = 0;
+  int unsigned host_beats_in_reset = 0;
+  bit          capture_on = 1'b0;
+  bit [256:0]  captured_q[$];          // host beats taken, {last, data}
 
   always @(posedge clk_host) begin
     if (checks_on && host_tvalid === 1'b1 && host_tready === 1'b1) begin
-      if (!rst_host_n)
-        fail("host beat sent while rst_host_n is low");
+      if (!rst_host_n && host_fall_edges >= CLOSE_EDGES)
+        fail($sformatf("host beat sent at clk_host edge %0d of the host reset", host_fall_edges + 1));
       else begin
+        if (!rst_host_n)
+          host_beats_in_reset++;
         reference.observe(host_tdata, host_tlast);
         if (vectors_on)
           check_observed(host_tdata, host_tlast);
+        if (capture_on)
+          captured_q.push_back({host_tlast, host_tdata});
       end
       if (stop_after_last && host_tlast === 1'b1) begin
         sink_stopped = 1'b1;
         stop_after_last = 1'b0;
       end
+      if (stop_after_rows > 0) begin
+        stop_after_rows--;
+        if (stop_after_rows == 0)
+          sink_stopped = 1'b1;
+      end
     end
+    if (host_reset_pending && host_fall_edges + 1 >= CLOSE_EDGES)
+      apply_host_reset();
     host_tready <= !sink_stopped && chance(sink_ready_percent);
   end
 
   // PORT CHECKS
 
-  // Neither port hands over a beat while its own reset is low.
+  // Both handshake outputs come from flops of their own clock.
+  always @(page_tready)
+    if (checks_on && $realtime != core_edge_time)
+      fail($sformatf("page_tready changed to %b between clk_core edges", page_tready));
+
+  always @(host_tvalid)
+    if (checks_on && $realtime != host_edge_time)
+      fail($sformatf("host_tvalid changed to %b between clk_host edges", host_tvalid));
+
+  // Each port is closed from its fourth edge in reset at the latest until the
+  // logic behind it has left the reset.
   always @(posedge clk_core)
-    if (checks_on && !rst_core_n && page_tready !== 1'b0)
-      fail("page_tready not low during the core reset");
+    if (checks_on && (!rst_core_n && core_fall_edges >= CLOSE_EDGES || rst_core_n && core_rise_edges < OPEN_EDGES)
+        && page_tready !== 1'b0)
+      fail($sformatf("page_tready not low at clk_core edge %0d %s the core reset",
+                     rst_core_n ? core_rise_edges + 1 : core_fall_edges + 1, rst_core_n ? "after" : "of"));
 
   always @(posedge clk_host)
-    if (checks_on && !rst_host_n && host_tvalid !== 1'b0)
-      fail("host_tvalid not low during the host reset");
-
-  always @(negedge rst_core_n)
-    if (checks_on) begin
-      #0.001;
-      if (page_tready !== 1'b0)
-        fail("page_tready still high 1 ps after the core reset was asserted");
-    end
-
-  always @(negedge rst_host_n)
-    if (checks_on) begin
-      #0.001;
-      if (host_tvalid !== 1'b0)
-        fail("host_tvalid still high 1 ps after the host reset was asserted");
-    end
+    if (checks_on && !rst_host_n && host_fall_edges >= CLOSE_EDGES && host_tvalid !== 1'b0)
+      fail($sformatf("host_tvalid not low at clk_host edge %0d of the host reset", host_fall_edges + 1));
 
   // Quiet host port after a host reset, and none while the core is in reset.
   int host_edges_released = 1000;
@@ -237,21 +353,19 @@ module pfe_tb;
       fail("host beat sent while the core is in reset");
   end
 
-  // A valid host beat stays, unchanged, until it is taken.
+  // A valid host beat stays, unchanged, until it is taken or the port closes
+  // for a host reset, which is not before the third clk_host edge.
   bit         host_waiting = 1'b0;
   bit [256:0] host_held;
 
-  always @(negedge rst_host_n)
-    host_waiting = 1'b0;
-
   always @(posedge clk_host) begin
-    if (checks_on && host_waiting && rst_host_n) begin
+    if (checks_on && host_waiting && (rst_host_n || host_fall_edges < OPEN_EDGES)) begin
       if (host_tvalid !== 1'b1)
         fail("host_tvalid withdrawn before the beat was taken");
       else if ({host_tlast, host_tdata} !== host_held)
         fail("host beat changed before it was taken");
     end
-    host_waiting = rst_host_n && host_tvalid === 1'b1 && host_tready !== 1'b1;
+    host_waiting = (rst_host_n || host_fall_edges < OPEN_EDGES) && host_tvalid === 1'b1 && host_tready !== 1'b1;
     host_held = {host_tlast, host_tdata};
   end
 
@@ -286,7 +400,6 @@ module pfe_tb;
 
     rst_core_n = 1'b1;
     rst_host_n = 1'b1;
-    page_tvalid = 1'b0;
     page_tdata = '0;
     page_tlast = 1'b0;
     host_tready = 1'b0;
@@ -315,20 +428,34 @@ module pfe_tb;
     $display("pfe_tb: test %s, seed %0d, core period %0.3f ns, host period %0.3f ns", test_name, seed, core_period, host_period);
     power_up();
 
-    case (test_name)
-      "workload":           test_workload();
-      "random_selectivity": test_random_selectivity();
-      "vectors":            test_vectors();
-      "packets":            test_packets();
-      "backpressure":       test_backpressure();
-      "mixed":              test_mixed();
-      "core_reset":         test_core_reset();
-      "host_reset":         test_host_reset();
-      "joint_reset":        test_joint_reset();
-      "close_resets":       test_close_resets();
-      "random_resets":      test_random_resets();
-      default:              fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests, separated by commas.
+    begin
+      string tests[$];
+      int    start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (tests[i])
+        case (tests[i])
+          "workload":           test_workload();
+          "random_selectivity": test_random_selectivity();
+          "vectors":            test_vectors();
+          "packets":            test_packets();
+          "backpressure":       test_backpressure();
+          "mixed":              test_mixed();
+          "core_reset":         test_core_reset();
+          "host_reset":         test_host_reset();
+          "joint_reset":        test_joint_reset();
+          "close_resets":       test_close_resets();
+          "random_resets":      test_random_resets();
+          "reset_edges":        test_reset_edges();
+          "open_packet_resets": test_open_packet_resets();
+          default:              fail($sformatf("unknown test %s", tests[i]));
+        endcase
+    end
 
     finish_bench();
   end

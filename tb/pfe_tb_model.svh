@@ -14,7 +14,6 @@
     bit [1:0]    kind;
     bit          last;
     bit          first;       // first beat of its host packet
-    bit          slack;       // reply whose malformed count may be one higher
     int unsigned packet;      // page port packet that made it
     int unsigned segment;     // reset boundaries passed before that packet
   } row_t;
@@ -58,7 +57,7 @@
       errors++;
       if (errors == 1)
         first_error = message;
-      if (errors <= 20)
+      if (errors <= 20 || verbose)
         $display("ERROR at %0.3f ns: %s", $realtime, message);
     endfunction
 
@@ -77,10 +76,8 @@
     int unsigned count_malformed;
     int unsigned count_programs;
     int unsigned count_loads;
-    bit          malformed_slack;
 
     bit          in_packet;
-    bit          discard_packet;
     bit [255:0]  packet_header;
     bit [7:0]    packet_type;
     int unsigned payload_beats;
@@ -206,7 +203,6 @@
       row = blank_row(KIND_REPLY, {count_loads, count_programs, count_malformed, count_qualified,
                                    count_records, count_pages, tag, 16'b0, 8'(TERMS), 8'hE2});
       row.first = 1'b1;
-      row.slack = malformed_slack;
       emit(row);
     endfunction
 
@@ -220,9 +216,7 @@
       count_malformed = 0;
       count_programs = 0;
       count_loads = 0;
-      malformed_slack = 1'b0;
       in_packet = 1'b0;
-      discard_packet = 1'b0;
       packet_sequence = 0;
       segment = 0;
       packet_segment = 0;
@@ -244,11 +238,6 @@
     endfunction
 
     function void model_beat(bit [255:0] data, bit last);
-      if (discard_packet) begin
-        if (last)
-          discard_packet = 1'b0;
-        return;
-      end
       if (!in_packet) begin
         packet_sequence++;
         packet_segment = segment;
@@ -368,7 +357,8 @@
       dictionary_log.delete();
     endfunction
 
-    function void model_core_reset(bit abandon, bit close);
+    // Every core reset ends an open packet, since the page source is reset with it.
+    function void model_core_reset();
       segment++;
       dictionary_loads_cut();
       model_program.masks = '0;
@@ -378,8 +368,6 @@
       count_malformed = 0;
       count_programs = 0;
       count_loads = 0;
-      malformed_slack = close && in_packet && !abandon;
-      discard_packet = in_packet && !abandon;
       in_packet = 1'b0;
     endfunction
 
@@ -434,8 +422,6 @@
         if (row.unknown[c] || seen == row.data[32 * c +: 32])
           continue;
         if (row.uncertain[c] && seen == row.alternate[32 * c +: 32])
-          continue;
-        if (row.kind == KIND_REPLY && row.slack && c == 5 && seen == row.data[32 * c +: 32] + 1)
           continue;
         return 1'b0;
       end

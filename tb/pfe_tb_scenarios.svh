@@ -17,21 +17,17 @@
     return RESET_CLOSE;
   endfunction
 
+  // The model and scoreboard take each reset at its port's last possible
+  // closing edge (apply_core_reset, apply_host_reset).
   function automatic void assert_core_reset(int kind);
     core_resets++;
     if (page_tvalid === 1'b1 && page_tready === 1'b1)
       core_resets_in_handshake++;
     rst_core_n = 1'b0;
-    if (stimulus.source_open && kind == RESET_JOINT)
-      stimulus.abandon_packet();
-    // Either outcome of close resets then drops the rest: as a discarded
-    // remainder, or as a packet of unknown type 0.
-    if (stimulus.source_open && kind == RESET_CLOSE && stimulus.source_q.size() > 0)
-      stimulus.source_q[0].data[7:0] = 8'h00;
-    reference.model_core_reset(kind == RESET_JOINT, kind == RESET_CLOSE);
-    reference.scoreboard_core_reset(kind);
-    if (kind == RESET_JOINT && !rst_host_n)
-      reference.scoreboard_joint();
+    core_reset_kind = kind;
+    core_reset_pending = 1'b1;
+    if (source_lag == 0)
+      source_reset();
   endfunction
 
   function automatic void assert_host_reset(int kind);
@@ -39,9 +35,8 @@
     if (host_tvalid === 1'b1 && host_tready === 1'b1)
       host_resets_in_handshake++;
     rst_host_n = 1'b0;
-    reference.scoreboard_host_reset(kind);
-    if (kind == RESET_JOINT && !rst_core_n)
-      reference.scoreboard_joint();
+    host_reset_kind = kind;
+    host_reset_pending = 1'b1;
   endfunction
 
   // A reset that lands on an edge of its own clock races that edge in a
@@ -743,8 +738,8 @@
     end
     report("core reset in traffic and mid-packet", rows_before, errors_before);
 
-    // A page left open is finished by the source and discarded, and the masks
-    // are clear until the next program.
+    // A page left open ends at the reset, the source drops the rest of it, and
+    // the masks are clear until the next program.
     rows_before = reference.rows_observed;
     errors_before = reference.errors;
     stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
@@ -760,7 +755,7 @@
     stimulus.push_page(stimulus.stride_schema(8'd0, 8'h00), 3, QUALIFY_ANY, 0);
     stimulus.push_status(0);
     drain("open page");
-    report("open page discarded, masks cleared", rows_before, errors_before);
+    report("open page ended, masks cleared", rows_before, errors_before);
 
     rows_before = reference.rows_observed;
     errors_before = reference.errors;
@@ -1154,4 +1149,549 @@
     source_idle_percent = 0;
     $display("random resets: %0d lone, %0d joint, %0d close", counts[RESET_ALONE], counts[RESET_JOINT], counts[RESET_CLOSE]);
     report("random resets in random traffic", rows_before, errors_before);
+  endtask
+
+  // RESETS ACROSS ONE CLOCK CYCLE
+
+  localparam int EDGE_OFFSETS = 17;          // reset falls across one cycle, both ends 2 ps from an edge
+
+  int port_open_edges[2][$];                 // core, host: release edge after which the port opened
+
+  function automatic realtime edge_offset(int index, realtime period);
+    realtime offset;
+    offset = index * period / (EDGE_OFFSETS - 1);
+    return offset < 0.002 ? 0.002 : offset > period - 0.002 ? period - 0.002 : offset;
+  endfunction
+
+  // Joint reset, which empties the FIFO and sets both pointers to zero.
+  task automatic pointers_to_zero();
+    sink_stopped = 1'b0;
+    @(posedge clk_host);
+    #(0.41 * host_period);
+    assert_core_reset(RESET_JOINT);
+    assert_host_reset(RESET_JOINT);
+    repeat (PAIR_CYCLES + 8) @(posedge clk_host);
+    rst_core_n = 1'b1;
+    #(0.3 * host_period);
+    rst_host_n = 1'b1;
+    wait_resume("pointers to zero");
+    repeat (HOST_QUIET_CYCLES + 8) @(posedge clk_host);
+  endtask
+
+  // Term 0 holds when bit 0 of column 0 (record byte 0) is clear.
+  function automatic void push_gate_program();
+    program_t predicate;
+    predicate = stimulus.accept_all_program();
+    predicate.slots[0] = pfe_reference::term_slot(32'h0, 32'h1, 3'd0, 1'b1, 1'b0, 1'b0);
+    predicate.masks = '0;
+    predicate.masks[0] = 1;
+    stimulus.push_program(predicate, PROGRAM_BEATS);
+  endfunction
+
+  // A stride-8 page of records qualifying records under the gate program.
+  function automatic void push_counted_page(int records, int data_beats);
+    bit [255:0] data;
+    stimulus.push_page_header(stimulus.fixed_schema(8'd0, 8'h00, 64'h0), 1'b0);
+    for (int b = 0; b < data_beats; b++) begin
+      data = random256();
+      for (int r = 0; r < 4; r++)
+        data[64 * r] = 4 * b + r >= records;
+      stimulus.push(data, b == data_beats - 1);
+    end
+  endfunction
+
+  // Rows 0 to 0x7E taken, rows 0x7F to 0x8F in the FIFO (write pointer 0x90),
+  // row 0x7F on the host port with the host stopped, the trailer of the
+  // first page at row trailer_row.
+  task automatic host_rows_ready(int trailer_row);
+    pointers_to_zero();
+    push_gate_program();
+    stop_after_rows = 8'h7F;
+    push_counted_page(trailer_row, (trailer_row + 3) / 4);
+    push_counted_page(142 - trailer_row, (142 - trailer_row + 3) / 4);
+    wait_source_empty();
+    wait (sink_stopped);
+    repeat (40) @(posedge clk_core);
+    repeat (8) @(posedge clk_host);
+  endtask
+
+  // The host takes row 0x7F at the next clk_host edge.
+  task automatic host_restart();
+    @(posedge clk_host);
+    #(0.5 * host_period);
+    sink_stopped = 1'b0;
+    @(posedge clk_host);
+  endtask
+
+  // Entry k is the value of a port's handshake output just after edge k of its reset.
+  task automatic sample_port(bit core, output bit [6:0] after_edge);
+    after_edge[0] = core ? page_tready === 1'b1 : host_tvalid === 1'b1;
+    if (core)
+      @(posedge clk_core);
+    else
+      @(posedge clk_host);
+    for (int k = 1; k <= 6; k++) begin
+      if (core)
+        @(posedge clk_core);
+      else
+        @(posedge clk_host);
+      after_edge[k] = core ? page_tready === 1'b1 : host_tvalid === 1'b1;
+    end
+  endtask
+
+  // The port closes at the third edge and is open before it. The fourth is
+  // accepted only when the reset fell within a setup window of the first edge.
+  localparam realtime CAPTURE_WINDOW = 0.030;
+
+  function automatic int closing_edge(string label, bit [6:0] after_edge, realtime before_first_edge);
+    int    edge_number;
+    string allowed;
+    edge_number = after_edge[3] ? 4 : 3;
+    allowed = before_first_edge < CAPTURE_WINDOW ? "3 or 4" : "3";
+    if (after_edge[2:0] != 3'b111 || after_edge[6:4] != 3'b000
+        || edge_number == 4 && before_first_edge >= CAPTURE_WINDOW)
+      fail($sformatf("%s: port open after edges 0 to 6 of the reset: %b, where it closes at edge %s",
+                     label, {<<{after_edge}}, allowed));
+    return edge_number;
+  endfunction
+
+  // Edge after a release at which the port opened.
+  task automatic port_opening(bit core, string label, bit record = 1'b1);
+    int edges;
+    edges = 0;
+    while (edges < RESUME_CYCLES) begin
+      if (core)
+        @(posedge clk_core);
+      else
+        @(posedge clk_host);
+      edges++;
+      if ((core ? page_tready : host_tvalid) === 1'b1)
+        break;
+    end
+    if (edges >= RESUME_CYCLES)
+      fail($sformatf("%s: port still closed %0d edges after the release", label, RESUME_CYCLES));
+    if (record)
+      port_open_edges[core ? 0 : 1].push_back(edges - 1);
+  endtask
+
+  function automatic string edge_range(int values[$]);
+    int low;
+    int high;
+    if (values.size() == 0)
+      return "none";
+    low = values[0];
+    high = values[0];
+    foreach (values[i]) begin
+      low = values[i] < low ? values[i] : low;
+      high = values[i] > high ? values[i] : high;
+    end
+    return low == high ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high);
+  endfunction
+
+  // Host reset alone, row 0x7F on the port with the host taking it.
+  task automatic host_edge_case(int trailer_row, int offset_index);
+    string       label;
+    bit [6:0]    after_edge;
+    int          closing;
+    int          last_row;
+    int          expected;
+    int unsigned rows_before;
+    int unsigned errors_before;
+    int unsigned taken_before;
+
+    label = $sformatf("host reset at %0d/%0d, trailer at row %02h", offset_index, EDGE_OFFSETS - 1, trailer_row);
+    host_rows_ready(trailer_row);
+    rows_before = reference.rows_observed - 8'h7F;
+    errors_before = reference.errors;
+    host_restart();
+    #(edge_offset(offset_index, host_period));
+    if (host_tvalid !== 1'b1 || host_tready !== 1'b1 || reference.expect_q.size() == 0
+        || !pfe_reference::row_matches(reference.expect_q[0], host_tdata, host_tlast))
+      fail($sformatf("%s: row 7F not under transfer on the host port when the reset falls", label));
+    taken_before = host_beats_in_reset;
+    assert_host_reset(RESET_ALONE);
+    sample_port(1'b0, after_edge);
+    closing = closing_edge(label, after_edge, host_period - edge_offset(offset_index, host_period));
+    if (host_beats_in_reset - taken_before != closing)
+      fail($sformatf("%s: %0d host beats taken in the reset, where the port closed at edge %0d", label,
+                     host_beats_in_reset - taken_before, closing));
+    stimulus.push_status(0);
+    repeat (RESET_CYCLES - 7) @(posedge clk_host);
+    #(edge_offset(offset_index, host_period));
+    rst_host_n = 1'b1;
+    port_opening(1'b0, label, 8'h7E + closing == trailer_row);
+    drain(label);
+    repeat (100) @(posedge clk_host);
+    if (host_tvalid !== 1'b0)
+      fail($sformatf("%s: host_tvalid high with every written row taken", label));
+
+    // Rows after the last one taken in the reset, through its packet's end, are dropped.
+    last_row = 8'h7E + closing;
+    if (last_row == trailer_row)
+      expected = 144;
+    else if (last_row < trailer_row)
+      expected = 144 - (trailer_row - last_row);
+    else
+      expected = last_row + 1;
+    if (reference.rows_observed - rows_before != expected + 1)
+      fail($sformatf("%s: %0d rows delivered, where rows 0 to %02h and the rest of the open packet give %0d", label,
+                     reference.rows_observed - rows_before - 1, last_row, expected));
+    if (verbose)
+      $display("%s: port closed at edge %0d, %0d rows", label, closing, expected);
+  endtask
+
+  // Core reset alone with beats streaming. The beat taken at the edge before
+  // the fall is a header or a packet's last beat, and with source_lag set the
+  // source keeps offering beats for that many edges of the reset.
+  task automatic core_edge_case(int lag, bit header, int offset_index);
+    string       label;
+    bit [6:0]    after_edge;
+    int          closing;
+    int          taken;
+    int          expected;
+    int          started;
+    int unsigned pushed;
+    int unsigned accepted_before;
+    int unsigned dropped_before;
+    int unsigned in_reset_before;
+
+    label = $sformatf("core reset at %0d/%0d, %s before, source lag %0d", offset_index, EDGE_OFFSETS - 1,
+                      header ? "header" : "last beat", lag);
+    accepted_before = beats_accepted;
+    dropped_before = beats_dropped;
+    in_reset_before = beats_in_reset;
+    pushed = stimulus.source_q.size();
+    for (int k = 0; k < 8; k++)
+      push_counted_page(0, 2);
+    pushed = stimulus.source_q.size() - pushed;
+    started = beats_accepted;
+    forever begin
+      @(posedge clk_core);
+      #0.001;
+      if (beats_accepted - started >= 5 && accept_time == core_edge_time && (header ? accept_header : accept_last))
+        break;
+      if (stimulus.source_q.size() < 4) begin
+        fail($sformatf("%s: no beat of the kind wanted before the reset", label));
+        break;
+      end
+    end
+    #(edge_offset(offset_index, core_period) - 0.001);
+    if (page_tready !== 1'b1 || page_tvalid !== 1'b1)
+      fail($sformatf("%s: no page beat under transfer when the reset falls", label));
+    source_lag = lag;
+    assert_core_reset(RESET_ALONE);
+    sample_port(1'b1, after_edge);
+    closing = closing_edge(label, after_edge, core_period - edge_offset(offset_index, core_period));
+    taken = beats_in_reset - in_reset_before;
+    expected = lag < closing ? lag : closing;
+    if (taken != expected)
+      fail($sformatf("%s: %0d page beats taken in the reset, where the source offered %0d edges and the port closed at edge %0d",
+                     label, taken, lag, closing));
+    repeat (RESET_CYCLES - 7) @(posedge clk_core);
+    #(edge_offset(offset_index, core_period));
+    rst_core_n = 1'b1;
+    source_lag = 0;
+    port_opening(1'b1, label);
+    push_gate_program();
+    stimulus.push_status(0);
+    drain(label);
+
+    // Each beat offered was taken once or dropped by the source in its reset.
+    if (beats_accepted - accepted_before + beats_dropped - dropped_before != pushed + PROGRAM_BEATS + 2)
+      fail($sformatf("%s: %0d beats offered, %0d taken and %0d dropped", label, pushed + PROGRAM_BEATS + 2,
+                     beats_accepted - accepted_before, beats_dropped - dropped_before));
+    if (verbose)
+      $display("%s: port closed at edge %0d, %0d beats taken in the reset", label, closing, taken);
+  endtask
+
+  // Both resets, each at the same fraction of its own clock's cycle, with row
+  // 0x7F on the host port and page beats streaming.
+  task automatic joint_edge_case(int offset_index, bit header);
+    string       label;
+    bit [6:0]    core_after;
+    bit [6:0]    host_after;
+    int          core_closing;
+    int          host_closing;
+    int unsigned rows_before;
+    int unsigned host_taken;
+    int unsigned page_taken;
+    bit [255:0]  data;
+
+    label = $sformatf("both resets at %0d/%0d, %s before", offset_index, EDGE_OFFSETS - 1,
+                      header ? "header" : "last beat");
+    host_rows_ready(8'h80);
+    rows_before = reference.rows_observed - 8'h7F;
+    host_taken = host_beats_in_reset;
+    page_taken = beats_in_reset;
+    for (int k = 0; k < 12; k++) begin
+      stimulus.push_page_header(stimulus.fixed_schema(8'd0, 8'h00, 64'h0), 1'b0);
+      for (int b = 0; b < 2; b++) begin
+        data = random256();
+        for (int r = 0; r < 4; r++)
+          data[64 * r] = 1'b1;
+        stimulus.push(data, b == 1);
+      end
+    end
+    source_lag = 3;
+    fork
+      begin
+        host_restart();
+        #(edge_offset(offset_index, host_period));
+        if (host_tvalid !== 1'b1 || host_tready !== 1'b1)
+          fail($sformatf("%s: row 7F not under transfer on the host port when the reset falls", label));
+        assert_host_reset(RESET_JOINT);
+        sample_port(1'b0, host_after);
+      end
+      begin
+        repeat (4) @(posedge clk_core);
+        forever begin
+          @(posedge clk_core);
+          #0.001;
+          if (accept_time == core_edge_time && (header ? accept_header : accept_last))
+            break;
+        end
+        #(edge_offset(offset_index, core_period) - 0.001);
+        assert_core_reset(RESET_JOINT);
+        sample_port(1'b1, core_after);
+      end
+    join
+    host_closing = closing_edge({label, ", host port"}, host_after,
+                                host_period - edge_offset(offset_index, host_period));
+    core_closing = closing_edge({label, ", page port"}, core_after,
+                                core_period - edge_offset(offset_index, core_period));
+    if (host_beats_in_reset - host_taken != host_closing)
+      fail($sformatf("%s: %0d host beats taken in the reset, where the port closed at edge %0d", label,
+                     host_beats_in_reset - host_taken, host_closing));
+    if (beats_in_reset - page_taken != 3)
+      fail($sformatf("%s: %0d page beats taken in the reset from a source that offered three", label,
+                     beats_in_reset - page_taken));
+    repeat (PAIR_CYCLES + 4) @(posedge clk_host);
+    rst_core_n = 1'b1;
+    #(0.3 * host_period);
+    rst_host_n = 1'b1;
+    source_lag = 0;
+    fork
+      port_opening(1'b1, label, 1'b0);
+      port_opening(1'b0, label, 1'b0);
+    join_none
+    stimulus.source_q.delete();
+    push_gate_program();
+    push_counted_page(3, 1);
+    stimulus.push_status(0);
+    drain(label);
+
+    // The rows taken before and in the reset, then the page and reply after it
+    if (reference.rows_observed - rows_before != 8'h7F + host_closing + 5)
+      fail($sformatf("%s: %0d rows delivered, where rows 0 to %02h and five after the reset were written", label,
+                     reference.rows_observed - rows_before, 8'h7E + host_closing));
+  endtask
+
+  task automatic test_reset_edges();
+    int unsigned rows_before;
+    int unsigned errors_before;
+    int          trailers[5];
+
+    // Host reset alone
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    trailers = '{8'h7E, 8'h7F, 8'h80, 8'h81, 8'h82};
+    foreach (trailers[t])
+      for (int i = 0; i < EDGE_OFFSETS; i++)
+        host_edge_case(trailers[t], i);
+    report("host reset across a clk_host cycle", rows_before, errors_before);
+
+    // Core reset alone
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    sink_stopped = 1'b0;
+    for (int lag = 0; lag <= 5; lag += 3)
+      for (int header = 0; header < 2; header++)
+        for (int i = 0; i < EDGE_OFFSETS; i++)
+          core_edge_case(lag, header, i);
+    report("core reset across a clk_core cycle", rows_before, errors_before);
+
+    // Both resets
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    for (int header = 0; header < 2; header++)
+      for (int i = 0; i < EDGE_OFFSETS; i++)
+        joint_edge_case(i, header);
+    report("both resets across a cycle of each clock", rows_before, errors_before);
+
+    $display("reset edges: page_tready high again after clk_core edge %s of the release, host_tvalid with a row waiting after clk_host edge %s",
+             edge_range(port_open_edges[0]), edge_range(port_open_edges[1]));
+  endtask
+
+  // OPEN PAGE AT TWO RESETS
+
+  // Finds the records and trailer of a page, by its id, among the captured host beats.
+  function automatic int find_trailer(bit [31:0] page_id, output int found);
+    int index;
+    found = 0;
+    index = -1;
+    foreach (captured_q[i])
+      if (captured_q[i][256] && captured_q[i][7:0] == 8'hE1 && captured_q[i][63:32] == page_id) begin
+        found++;
+        index = i;
+      end
+    return index;
+  endfunction
+
+  // A page is open at a core reset and a host reset at the given offset,
+  // in host cycles from the fall of rst_core_n to the fall of rst_host_n. Its
+  // first data beat after the resets looks like the header of a load into
+  // column 5, so a beat taken as a header writes the dictionary.
+  task automatic open_packet_case(real host_offset);
+    bit [31:0]  words[256];
+    schema_t    schema;
+    bit [255:0] data;
+    bit [31:0]  page_id;
+    bit [31:0]  readback_id;
+    bit [255:0] reply;
+    realtime    core_fall;
+    realtime    host_fall;
+    realtime    core_hold;
+    realtime    host_hold;
+    realtime    gap;
+    int         kind;
+    int         found;
+    int         index;
+    int         replies;
+    int unsigned rows_before;
+    int unsigned errors_before;
+
+    rows_before = reference.rows_observed;
+    errors_before = reference.errors;
+    core_hold = 33 * core_period;
+    host_hold = 33 * host_period;
+    if (host_offset < 0)
+      gap = -host_offset * host_period - host_hold;
+    else
+      gap = host_offset * host_period - core_hold;
+    kind = pair_class(gap, host_offset < 0 ? core_hold : host_hold);
+
+    // Every record qualifies, and column 5 holds known words
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    stimulus.load_words.delete();
+    for (int a = 0; a < 256; a++) begin
+      words[a] = random32();
+      stimulus.load_words.push_back(words[a]);
+    end
+    stimulus.push_dictionary(3'd5, 8'd0);
+    schema = stimulus.fixed_schema(8'd0, 8'h20, 64'h0000_0000_0000_0000);
+    stimulus.push_page_header(schema, 1'b0);
+    for (int b = 0; b < 2; b++) begin
+      data = random256();
+      for (int r = 0; r < 4; r++)
+        data[64 * r +: 8] = 8'(4 * b + r);
+      stimulus.push(data, b == 1);
+    end
+    drain("open packet setup");
+
+    // Header and two data beats, then the source waits
+    captured_q.delete();
+    capture_on = 1'b1;
+    stimulus.push_page(stimulus.stride_schema(8'd0, random32()), 4, QUALIFY_ANY, 0);
+    hold_after_beats = 3;
+    wait (source_hold);
+    repeat (20) @(posedge clk_core);
+    if (host_offset < 0) begin
+      repeat (int'($ceil(-host_offset * host_period / core_period))) @(posedge clk_core);
+    end
+    #(0.37 * core_period);
+
+    fork
+      begin
+        if (host_offset < 0)
+          #(-host_offset * host_period);
+        while (on_edge(1'b1))
+          #0.002;
+        core_fall = $realtime;
+        assert_core_reset(kind);
+        #(core_hold);
+        rst_core_n = 1'b1;
+      end
+      begin
+        if (host_offset > 0)
+          #(host_offset * host_period);
+        while (on_edge(1'b0))
+          #0.002;
+        host_fall = $realtime;
+        assert_host_reset(kind);
+        #(host_hold);
+        rst_host_n = 1'b1;
+      end
+    join
+    if (kind == RESET_CLOSE)
+      reference.scoreboard_close_end();
+    if (stimulus.source_q.size() != 0)
+      fail("open packet: the page source kept beats of the packet open at the core reset");
+    wait_resume("open packet");
+    repeat (HOST_QUIET_CYCLES + 8) @(posedge clk_host);
+
+    // A new page, whose first data beat reads as a load header for column 5
+    stimulus.push_page_header(stimulus.stride_schema(8'd0, random32()), 1'b0);
+    page_id = stimulus.source_q[$].data[63:32];
+    for (int b = 0; b < 3; b++) begin
+      data = random256();
+      if (b == 0)
+        data[23:0] = 24'h00_05_03;
+      stimulus.push(data, b == 2);
+    end
+
+    // Words 0 to 7 of column 5 read back
+    stimulus.push_program(stimulus.accept_all_program(), PROGRAM_BEATS);
+    schema = stimulus.fixed_schema(8'd0, 8'h20, {8{8'(8 * below(32) + 3)}});
+    stimulus.push_page_header(schema, 1'b0);
+    readback_id = stimulus.source_q[$].data[63:32];
+    for (int b = 0; b < 2; b++) begin
+      data = random256();
+      for (int r = 0; r < 4; r++)
+        data[8 * (8 * r + 3) +: 8] = 8'(4 * b + r);
+      stimulus.push(data, b == 1);
+    end
+    stimulus.push_status(0);
+    source_hold = 1'b0;
+    drain("open packet");
+    capture_on = 1'b0;
+
+    index = find_trailer(page_id, found);
+    if (found != 1)
+      fail($sformatf("open packet: the page sent after the resets has %0d trailers", found));
+    else if (captured_q[index][95:64] != 32'd12 || captured_q[index][127:96] != 32'd0)
+      fail($sformatf("open packet: the page sent after the resets evaluated %0d records and sent %0d",
+                     captured_q[index][95:64], captured_q[index][127:96]));
+    index = find_trailer(readback_id, found);
+    if (found != 1 || index < 8)
+      fail($sformatf("open packet: the read-back page has %0d trailers", found));
+    else
+      for (int code = 0; code < 8; code++)
+        if (captured_q[index - 8 + code][256] || captured_q[index - 8 + code][32 * 5 +: 32] != words[code])
+          fail($sformatf("open packet: column 5 word %0d reads %08h, loaded %08h", code,
+                         captured_q[index - 8 + code][32 * 5 +: 32], words[code]));
+    replies = 0;
+    foreach (captured_q[i])
+      if (captured_q[i][256] && captured_q[i][7:0] == 8'hE2) begin
+        replies++;
+        reply = captured_q[i][255:0];
+      end
+    if (replies == 0)
+      fail("open packet: no status reply");
+    else if (reply[95:64] != 2 || reply[191:160] != 0 || reply[255:224] != 0)
+      fail($sformatf("open packet: status counts %0d pages, %0d malformed packets, %0d loads after the resets",
+                     reply[95:64], reply[191:160], reply[255:224]));
+    report($sformatf("open page, host reset %0.1f host cycles %s, %s", host_offset < 0 ? -host_offset : host_offset,
+                     host_offset < 0 ? "before" : "after",
+                     kind == RESET_JOINT ? "joint" : kind == RESET_ALONE ? "alone" : "close"),
+           rows_before, errors_before);
+    if (verbose)
+      $display("open packet: rst_host_n fell %0.3f ns after rst_core_n", host_fall - core_fall);
+  endtask
+
+  task automatic test_open_packet_resets();
+    real offsets[$];
+    offsets = '{-100.0, -70.0, -50.0, -40.3, -33.0, -26.6, -20.0, -12.5, -10.0, -5.2, -1.0, 0.0, 0.4, 3.0, 6.7,
+                10.0, 14.5, 20.0, 25.3, 29.0, 31.8, 36.0, 45.0, 58.0, 66.0, 100.0};
+    for (int i = 0; i < offsets.size(); i++)
+      open_packet_case(offsets[i]);
   endtask

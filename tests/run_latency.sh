@@ -2,7 +2,7 @@
 # Usage: tests/run_latency.sh [+bound=N]
 set -e
 cd "$(dirname "$0")/.."
-folder=build/latency
+folder=${LATENCY_BUILD:-build/latency}
 mkdir -p "$folder"
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
