@@ -159,6 +159,7 @@ set slew_target_ps 300
 # full reroute that follows it
 set repair_setup_margin 25 ;# ps
 set repair_hold_margin 15 ;# ps
+set scan_enable_slew_ps 280 ;# SE loads above this get a buffer of their own before the reroute
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules $platform_dir/rcx_patterns.rules
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3} ;# the platform leaves M8 and M9 at zero

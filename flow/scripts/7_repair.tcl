@@ -84,6 +84,65 @@ while {[llength $front] > 0} {
 }
 puts "Scan enable nets held: [llength $held_nets]"
 
+# SCAN ENABLE LOADS
+# The held tree is not repaired for slew, and a leaf that the tree builder's
+# repair left with 93 SE pins read 372 ps at SS after routing, over the 320 ps
+# limit, behind a BUFx16f whose own output read 65 ps: the wire through the
+# pins set it. Every load of a held net with a load above the reserve is
+# therefore moved behind buffers of its own, one for each group of at most
+# 24 loads taken in order of x, placed among them, before the reroute.
+set split 0
+foreach net $held_nets {
+  set loads {}
+  set slow 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $x $y $iterm]
+    if {[get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max] > $scan_enable_slew_ps} {
+      incr slow
+    }
+  }
+  if {$slow == 0} {
+    continue
+  }
+  $net setDoNotTouch 0
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 23) / 24}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set group_net [odb::dbNet_create $block "scan_enable_split_net_$split"]
+    set xs {}
+    set ys {}
+    foreach load $group {
+      lassign $load x y iterm
+      lappend xs $x
+      lappend ys $y
+      set load_inst [$iterm getInst]
+      set load_held [$load_inst isDoNotTouch]
+      $load_inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $group_net
+      $load_inst setDoNotTouch $load_held
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "scan_enable_split_$split"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    $group_net setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    lappend held_nets $group_net
+    lappend held_insts $buffer
+    incr split
+  }
+  $net setDoNotTouch 1
+  puts "Scan enable net [$net getName]: [llength $loads] loads, $slow above $scan_enable_slew_ps ps, moved behind $groups buffers"
+}
+
 # REPAIR
 global_route -start_incremental
 

@@ -50,8 +50,12 @@ foreach inst $drivers {
     $inst swapMaster $twin
   }
 }
-if {[hold_slack] < $hold_before} {
-  error "the slew swaps opened a hold miss: [hold_slack] ps against $hold_before ps"
+if {[set hold_after [hold_slack]] < $hold_before} {
+  dict for {inst master} $swaps {
+    $inst swapMaster [$db findMaster $master]
+  }
+  puts [format "The slew swaps lowered the worst hold slack from %.1f to %.1f ps and were taken back" $hold_before $hold_after]
+  set swaps {}
 }
 set drivers [over_target_drivers]
 puts "Slew swaps: [dict size $swaps], drivers still over the target: [llength $drivers]"

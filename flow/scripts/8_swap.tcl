@@ -53,7 +53,7 @@ for {set round 1} {$round <= 10 && [llength [set paths [setup_paths $setup_targe
     dict for {inst master} $round_swaps {
       $inst swapMaster [$db findMaster $master]
     }
-    puts "Round $round: [dict size $round_swaps] swaps opened a hold miss and were taken back"
+    puts "Round $round: [dict size $round_swaps] swaps lowered the worst hold slack and were taken back"
     break
   }
   set swapped [dict merge $swapped $round_swaps]
