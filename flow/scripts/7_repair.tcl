@@ -143,6 +143,16 @@ foreach net $held_nets {
   puts "Scan enable net [$net getName]: [llength $loads] loads, $slow above $scan_enable_slew_ps ps, moved behind $groups buffers"
 }
 
+# The new nets leave the parasitics inconsistent (EST-0104 in the repair), so
+# they are estimated again and the extraction is read over them. The split
+# nets keep placement estimates, and the extraction warns of the pins that
+# left their nets (STA-1651).
+if {$split > 0} {
+  estimate_parasitics -placement
+  read_spef -corner slow $build_dir/7_route.spef
+  read_spef -corner fast $build_dir/7_route.spef
+}
+
 # REPAIR
 global_route -start_incremental
 
