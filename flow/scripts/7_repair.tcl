@@ -84,6 +84,10 @@ while {[llength $front] > 0} {
 }
 puts "Scan enable nets held: [llength $held_nets]"
 
+# The split below and the repair change nets inside one incremental global
+# route, so that every new net gets guides.
+global_route -start_incremental
+
 # SCAN ENABLE LOADS
 # The held tree is not repaired for slew, and a leaf that the tree builder's
 # repair left with 93 SE pins read 372 ps at SS after routing, over the 320 ps
@@ -154,7 +158,6 @@ if {$split > 0} {
 }
 
 # REPAIR
-global_route -start_incremental
 
 # Slew and capacitance, then hold with scan_en free so that the shift paths
 # count, then setup with scan_en held low as the functional mode holds it.
