@@ -271,10 +271,10 @@ $(E1)/1_synth.v $(E2)/1_synth.v: %/1_synth.v: %/1_synth.hash %/design.json
 
 # The threshold swaps of the base close the last misses, and the change count
 # runs again on the written database, which is removed if it is over the
-# limits so that make never takes it as built. The ECO stages run at 7
-# threads, as the revisions of run 07 were built, because routing repeats
+# limits so that make never takes it as built. The ECO stages run at 11
+# threads, as the revisions of run 12 were built, because routing repeats
 # exactly only at a fixed count.
-ECO_THREADS := 7
+ECO_THREADS := 11
 ECO_OPENROAD := THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS)
 $(E1)/6_final.odb: $(E1)/eco.hash
 	ECO=1 ECO_BASE=$(ECO1_BASE) BUILD_DIR=$(E1) $(ECO_OPENROAD) flow/scripts/eco.tcl > $(E1)/eco.log 2>&1 \
