@@ -28,3 +28,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 10_margin_eco1,2026-12-26,21d58c8 (ECO 1 patch on the run 10 base),final (after slew swaps; sign-off open on the reroute goal),17.2,0.0,8.9,0,0,9953.4
 11_base_clean,2026-12-26,ecdac2c (clean checkout; RTL of bd2ad24),final (after slew and setup swaps; same netlist and DEF as run 10),13.8,0.0,8.5,0,0,9954.9
 11_eco1_route,2026-12-26,4504040 (ECO 1 patch on the run 10 base),ECO routing round 4 of 8 (stopped: 4 router markers),,,,,4,
+12_base_first,2026-12-27,05e24b5 (RTL of 05e24b5),final (after slew swaps; scan enable leaf at 372.9 ps),10.4,0.0,12.8,0,0,9910.4
+12_base,2026-12-27,0bb8fda (RTL of 05e24b5),final (after swaps; sign-off: port register skew over),13.0,0.0,13.2,0,0,9911.9
+12_eco1,2026-12-27,199d63d (ECO 1 patch on the run 12 base),final (after swaps; sign-off: port register skew over; reroute goal open),14.4,0.0,12.1,0,0,9910.2
+12_eco2,2026-12-27,199d63d (ECO 2 patch on the run 12 first ECO),final (stopped: 450 cells changed against 400),12.7,0.0,-12.6,0,,
