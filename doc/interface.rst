@@ -263,11 +263,12 @@ the same edge. No register but the synchronizer's first stage sees a reset
 change near a clock edge, and a port closes on the edge after which the logic
 behind it is in reset.
 
-``page_tready`` falls on the third ``clk_core`` edge after ``rst_core_n``
-falls, or on the fourth when the fall is too close to the first edge to be
-captured, and stays low until the reset has ended. ``host_tvalid`` falls on
-``clk_host`` edges after ``rst_host_n`` falls in the same way. A transfer at
-an earlier edge completes as usual. A page beat taken there is lost with the
+``page_tready`` goes low just after the third ``clk_core`` edge that follows
+the fall of ``rst_core_n``, or after the fourth when the fall is too close to
+the first edge to be captured, and stays low until the reset has ended.
+``host_tvalid`` goes low after ``clk_host`` edges that follow the fall of
+``rst_host_n`` in the same way. A transfer at that edge or an earlier one
+completes as usual. A page beat taken there is lost with the
 rest of the core pipeline, and a host beat taken there counts as sent.
 ``page_tready`` is high again by the fifth ``clk_core`` edge after
 ``rst_core_n`` is released. After a host reset, ``host_tvalid`` rises with a
@@ -291,9 +292,8 @@ Core reset alone
   from those rows for up to 8 ns (eight ``clk_host`` cycles) after
   ``rst_core_n`` falls, and then starts none until the core reset has ended.
   It resumes with those rows by the eighth ``clk_host`` edge after the
-  release. A beat already presented on
-  ``host_tdata`` when the core reset is asserted stays valid until it is
-  taken, as AXI4-Stream requires.
+  release. A beat already presented on ``host_tdata`` when the core reset is
+  asserted stays valid until it is taken, as AXI4-Stream requires.
 - If the last row written into the FIFO before the reset was not a trailer or
   reply, the first row written after it is an abort trailer, so the
   interrupted page ends with the abort flag set.
