@@ -154,7 +154,8 @@ folder took 10.5 minutes with `THREADS=8` on an otherwise idle machine
 d09b71b, run 10), and 13.8 minutes with `THREADS=8` on an otherwise idle
 machine (commit f027482, run 11). At commit 3549f6a, with the base flow at
 12 threads, it passed in 9.9 minutes at the lowest priority beside the
-post-route repair of run 12.
+post-route repair of run 12, and at commit 93643cb in 11.4 minutes on an
+otherwise idle machine.
 
 Flow stages: `make synth`, `make scan`, `make floorplan`, `make pdn`,
 `make place`, `make cts`, `make groute`, `make route`, `make repair`,
