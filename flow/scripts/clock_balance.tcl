@@ -86,11 +86,41 @@ proc clock_insert_delay {inst master index} {
   return $index
 }
 
+# A delay buffer goes between a net and some of its register clock pins,
+# at the middle of those registers.
+proc clock_insert_sink_delay {sinks master index} {
+  set block [ord::get_db_block]
+  while {[$block findInst "clkdly_$index"] ne "NULL" || [$block findNet "clkdly_net_$index"] ne "NULL"} {
+    incr index
+  }
+  set net [[lindex $sinks 0] getNet]
+  set buffer [odb::dbInst_create $block $master "clkdly_$index"]
+  set delayed [odb::dbNet_create $block "clkdly_net_$index"]
+  $delayed setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $delayed
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  return $index
+}
+
 # Every register and macro clock pin below root_net is pulled toward the
 # target arrival by delay buffers in front of the highest node whose whole
-# subtree is early. Each round puts at most one buffer on any path and is
-# timed again before the next, so the step needs no model. Sinks later than
-# the target are left as they are.
+# subtree is early. The tree builder also hangs a few registers straight on
+# a branch net beside the buffers below it. Such a branch is not early as a
+# whole, so its early registers get a delay buffer of their own. Each round
+# puts at most one buffer on any path and is timed again before the next,
+# so the step needs no model. Sinks later than the target are left as they
+# are.
 proc clock_balance {root_net target_ps step_ps rounds delay_cell estimate} {
   global clock_delay_index
   if {![info exists clock_delay_index]} {
@@ -101,15 +131,28 @@ proc clock_balance {root_net target_ps step_ps rounds delay_cell estimate} {
   for {set round 0} {$round < $rounds} {incr round} {
     lassign [clock_tree_walk $root_net] tree order
     set added 0
-    set pending [lindex [dict get $tree root] 0]
+    set pending [list root]
     while {[llength $pending] > 0} {
       set pending [lassign $pending node]
       lassign [dict get $tree $node] children sinks latest
-      if {$target_ps - $latest > $step_ps} {
+      if {$node ne "root" && $target_ps - $latest > $step_ps} {
         set clock_delay_index [expr {[clock_insert_delay $node $master $clock_delay_index] + 1}]
         incr added
-      } else {
-        lappend pending {*}$children
+        continue
+      }
+      lappend pending {*}$children
+      if {[llength $children] == 0} {
+        continue
+      }
+      set early {}
+      foreach sink $sinks {
+        if {![[[$sink getInst] getMaster] isBlock] && $target_ps - [clock_pin_arrival $sink] > $step_ps} {
+          lappend early $sink
+        }
+      }
+      if {[llength $early] > 0} {
+        set clock_delay_index [expr {[clock_insert_sink_delay $early $master $clock_delay_index] + 1}]
+        incr added
       }
     }
     puts [format "Clock balance %s round %d: %d delay buffers toward %.1f ps" \
