@@ -37,7 +37,7 @@
    // PREDICATE LANES
 +  // The first lane's sign inversions serve every lane.
 +  // verilator lint_off UNUSEDSIGNAL
-+  logic [3:0][TERMS-1:0] lane_flip;
++  logic [3:0][TERMS-1:0] lane_flip_next;
 +  // verilator lint_on UNUSEDSIGNAL
 +
    for (genvar i = 0; i < 4; i++) begin : g_lane
@@ -52,8 +52,8 @@
        .split_columns      (split_columns[i]),
        .split_program      (split_program),
        .split_program_beat (split_program_beat),
-+      .shared_flip        (lane_flip[0]),
-+      .lane_flip          (lane_flip[i]),
++      .shared_flip_next   (lane_flip_next[0]),
++      .lane_flip_next     (lane_flip_next[i]),
        .lane_qualify_next  (lane_qualify_next[i]),
        .lane_tag           (lane_tag[i]),
        .lane_columns       (lane_columns[i])
@@ -72,18 +72,16 @@
    input  logic [255:0] split_columns,
    input  logic         split_program,
    input  logic [2:0]   split_program_beat,
-+  input  logic [TERMS-1:0] shared_flip,
-+  output logic [TERMS-1:0] lane_flip,
++  input  logic [TERMS-1:0] shared_flip_next,
++  output logic [TERMS-1:0] lane_flip_next,
  
    // COMPACTOR
    output logic         lane_qualify_next,
-@@ -60,20 +63,39 @@
+@@ -60,20 +63,35 @@
    // registers its own operand beside the input columns.
    logic [TERMS-1:0] term_match;
    logic [TERMS-1:0] term_negate;
-+  // verilator lint_off UNUSEDSIGNAL
 +  logic [TERMS-1:0] term_flip_next;
-+  // verilator lint_on UNUSEDSIGNAL
 +  logic [TERMS-1:0] flip_n;     // edge 2 sign inversion, complement
  
    for (genvar t = 0; t < TERMS; t++) begin : g_term
@@ -98,22 +96,20 @@
        .input_clk     (input_clk),
        .split_columns (split_columns),
 +      .split_flags   (split_tag[7:0]),
-+      .sign_flip     (shared_flip[t]),
++      .sign_flip     (!flip_n[t]),
 +      .sign_flip_next (term_flip_next[t]),
        .match         (term_match[t]),
        .invert        (term_negate[t])
      );
    end
  
-+  // Stored inverted, so that the scan flop's inverting output gives it.
-+  if (SIGN_SOURCE) begin : g_flip
-+    always_ff @(posedge input_clk)
-+      flip_n <= ~term_flip_next;
-+  end else begin : g_no_flip
-+    assign flip_n = '1;
-+  end
++  // Each lane registers the first lane's sign inversions beside its own
++  // operands. They are stored inverted, so that the scan flop's inverting
++  // output gives them.
++  always_ff @(posedge input_clk)
++    flip_n <= ~shared_flip_next;
 +
-+  assign lane_flip = ~flip_n;
++  assign lane_flip_next = term_flip_next;
 +
    // PRODUCT MASKS
    logic                 mask_clk;
@@ -180,9 +176,9 @@
 +  // zero-extended code unsigned, so the inversion is held off when the term's
 +  // column is coded in the record's page. Every lane holds the same program
 +  // and the records of one beat come from one page, so the first lane computes
-+  // the inversion from the edge 1 flags and registers it for all four lanes
-+  // (sign_flip). It is held clear for masked equality, so that the mask keeps
-+  // bit 31.
++  // the inversion from the edge 1 flags, and each lane registers it beside its
++  // own operands (sign_flip). It is held clear for masked equality, so that
++  // the mask keeps bit 31.
 +  logic coded_column;
 +  logic value_sign;
 +  logic low_sign;

@@ -33,17 +33,49 @@ proc setup_paths {target} {
   return $paths
 }
 
+# ECO BUDGET
+# In an ECO revision each swap is a resized cell, counted beside the edits,
+# their repair and the slew swaps against the specification's 400. The swaps
+# take the worst paths first and stop short of that count, which may leave
+# the setup target unmet.
+proc summary_value {file key} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line "^$key (\\S+)\$" $text -> value]} {
+    error "$file has no $key"
+  }
+  return $value
+}
+
+set swap_budget ""
+if {[file exists $build_dir/eco.summary]} {
+  set swap_budget [expr {$eco_cell_limit - [summary_value $build_dir/eco.summary eco_cells_added]
+    - [summary_value $build_dir/eco.summary eco_cells_resized]
+    - [summary_value $build_dir/6_final.summary slew_swap_cells] - $eco_cell_reserve}]
+  puts "ECO swap budget: $swap_budget cells"
+}
+
 set hold_before [hold_slack]
 set swapped {}
-for {set round 1} {$round <= 10 && [llength [set paths [setup_paths $setup_target_ps]]] > 0} {incr round} {
+set budget_reached 0
+for {set round 1} {$round <= 10 && !$budget_reached && [llength [set paths [setup_paths $setup_target_ps]]] > 0} {incr round} {
   set round_swaps {}
   foreach path $paths {
     foreach inst $path {
       if {[dict exists $round_swaps $inst] || [set twin [slvt_twin $inst]] eq "NULL"} {
         continue
       }
+      if {$swap_budget ne "" && [dict size $swapped] + [dict size $round_swaps] >= $swap_budget} {
+        set budget_reached 1
+        break
+      }
       dict set round_swaps $inst [[$inst getMaster] getName]
       $inst swapMaster $twin
+    }
+    if {$budget_reached} {
+      puts "Round $round: the ECO swap budget is reached"
+      break
     }
   }
   if {[dict size $round_swaps] == 0} {

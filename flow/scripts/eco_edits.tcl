@@ -192,12 +192,31 @@ proc unchain {flop} {
   }
 }
 
-# A new flop goes into the chain just ahead of a flop of the same clock.
-proc chain_ahead {flop neighbour} {
-  set shift_in [pin_net $neighbour SI]
-  [$neighbour findITerm SI] disconnect
-  [$flop findITerm SI] connect $shift_in
-  [$neighbour findITerm SI] connect [pin_net $flop QN]
+# A new flop goes into the chain just behind a flop of the same clock leaf:
+# the scan loads of that flop, hold buffers included, move to the new flop's
+# output.
+proc chain_behind {flop peer} {
+  set shift_out [pin_net $peer QN]
+  set loads [scan_loads $shift_out]
+  set ports {}
+  foreach port [$shift_out getBTerms] {
+    if {[scan_port $port]} {
+      lappend ports $port
+    }
+  }
+  if {[llength $loads] + [llength $ports] == 0} {
+    error "[plain [$peer getName]] has no scan successor"
+  }
+  set output [pin_net $flop QN]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  foreach port $ports {
+    $port disconnect
+    $port connect $output
+  }
+  [$flop findITerm SI] connect $shift_out
 }
 
 # DEAD LOGIC
@@ -322,8 +341,12 @@ proc legalize {movable} {
 
 # NEW FLOPS
 # Each new flop takes the clock leaf of the nearest of its clock peers, so no
-# clock buffer is added, goes into the scan chain ahead of the nearest flop
-# on the same clock port, and takes its peer's scan enable net. Taken from
+# clock buffer is added, goes into the scan chain just behind that peer, and
+# takes its peer's scan enable net. Chained ahead of the nearest flop of the
+# clock instead, a sign flop of the second ECO shifted from a flop of another
+# lane whose clock came 63 ps earlier, and missed hold at FF by 12.6 ps after
+# routing in run 12. Behind its peer it shifts from its own leaf, and the
+# peer's successor shifts from a flop of the peer's leaf as before. Taken from
 # higher up the scan enable tree, the enable reached the new flops early, and
 # hold repair with scan_en free strung BUFx2 cells across the lane to them,
 # which left 15 SE pins at up to 527 ps of slew at SS on a trial of the second
@@ -332,34 +355,14 @@ proc legalize {movable} {
 set new_flops {}
 
 proc hook_up_flops {} {
-  global block new_flops
-  set chained {}
-  foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
-      lappend chained $inst
-    }
-  }
-  set clock_ports {}
+  global new_flops
   foreach {flop peers} $new_flops {
     set peer [nearest $flop $peers]
     [$flop findITerm CLK] connect [pin_net $peer CLK]
     [$flop findITerm SE] connect [pin_net $peer SE]
-    set port [clock_port [$flop findITerm CLK]]
-    set candidates {}
-    foreach other $chained {
-      if {![dict exists $clock_ports $other]} {
-        dict set clock_ports $other [clock_port [$other findITerm CLK]]
-      }
-      if {[dict get $clock_ports $other] eq $port} {
-        lappend candidates $other
-      }
-    }
-    set neighbour [nearest $flop $candidates]
-    chain_ahead $flop $neighbour
-    lappend chained $flop
-    dict set clock_ports $flop $port
-    puts [format "New flop %s: clock %s from %s, chained ahead of %s" [plain [$flop getName]] \
-      [plain [[pin_net $flop CLK] getName]] [plain [$peer getName]] [plain [$neighbour getName]]]
+    chain_behind $flop $peer
+    puts [format "New flop %s: clock %s from %s, chained behind it" [plain [$flop getName]] \
+      [plain [[pin_net $flop CLK] getName]] [plain [$peer getName]]]
   }
 }
 
@@ -712,7 +715,7 @@ proc eco2_edits {} {
       error "$first_lane/input_tag\[$column\] is not one flop"
     }
     set complement [new_net]
-    lappend flag_inverters [add_cell INVx1_ASAP7_75t_L [dict create A [pin_net [lindex $tag 0] D] Y $complement]]
+    lappend flag_inverters [add_cell INVx4_ASAP7_75t_L [dict create A [pin_net [lindex $tag 0] D] Y $complement]]
     lappend flags_n $complement
   }
 
@@ -747,7 +750,7 @@ proc eco2_edits {} {
     set sign_load [new_net]
     set signed_range [new_net]
     set sign [add_cell SDFHx1_ASAP7_75t_L [dict create D $sign_load QN $signed_range] "${name}signed_compare_n\$_DFF_P_"]
-    set sign_gate [add_cell OR2x2_ASAP7_75t_L [dict create A $slot_complement B $equality_net Y $sign_load]]
+    set sign_gate [add_cell OR2x2_ASAP7_75t_L [dict create A $slot_complement B [pin_net $equality D] Y $sign_load]]
     lappend new_flops $sign $field_peers
 
     # Coded column: the column select flops hold the complement of the
@@ -773,15 +776,12 @@ proc eco2_edits {} {
     set coded_gate [add_cell NOR4xp25_ASAP7_75t_L [dict create A [lindex $pairs 0] B [lindex $pairs 1] \
       C [lindex $pairs 2] D [lindex $pairs 3] Y $raw_column]]
 
-    # Sign inversion for every lane, registered at edge 2 with the first
-    # lane's operands and stored complemented.
+    # Sign inversion for every lane, registered in each lane at edge 2 beside
+    # its operands and stored complemented.
     set flip_load [new_net]
-    set flip [new_net]
-    set flip_gate [add_cell NAND2xp5_ASAP7_75t_L [dict create A $signed_range B $raw_column Y $flip_load]]
-    set flip_flop [add_cell SDFHx1_ASAP7_75t_L [dict create D $flip_load QN $flip] "$first_lane/flip_n\[$term\]\$_DFF_P_"]
-    lappend new_flops $flip_flop $operand_peers
-
+    set flip_gate [add_cell NAND2x1_ASAP7_75t_L [dict create A $signed_range B $raw_column Y $flip_load]]
     set flips {}
+    set flip_flops {}
     foreach lane_path $lane_paths {
       set lane_pattern "^[literal "$lane_path/g_term\[$term\].u_term"]/"
       set lane_low [lindex [flops_matching "${lane_pattern}low_bound\\\[31\\\]"] 0]
@@ -790,6 +790,10 @@ proc eco2_edits {} {
       if {$lane_low eq "" || $lane_high eq "" || $lane_operand eq ""} {
         error "$lane_path/g_term\[$term\] lacks a bound or operand flop"
       }
+      set flip [new_net]
+      set flip_flop [add_cell SDFHx1_ASAP7_75t_L [dict create D $flip_load QN $flip] "$lane_path/flip_n\[$term\]\$_DFF_P_"]
+      lappend new_flops $flip_flop [flops_matching "${lane_pattern}value_n"]
+      lappend flip_flops $flip_flop
       foreach flop [list $lane_operand $lane_low $lane_high] {
         set tree [pin_net $flop QN]
         set raw [detach_driver [$flop findITerm QN]]
@@ -798,7 +802,7 @@ proc eco2_edits {} {
     }
 
     # Each cell goes to the middle of its loads, so loads come first.
-    foreach cell [concat $flips [list $flip_flop $flip_gate $coded_gate] $pair_gates [list $sign $sign_gate]] {
+    foreach cell [concat $flips $flip_flops [list $flip_gate $coded_gate] $pair_gates [list $sign $sign_gate]] {
       place_near_loads $cell
     }
     lappend flip_gates {*}$flips
@@ -810,7 +814,7 @@ proc eco2_edits {} {
   foreach cell $flag_inverters {
     place_near_loads $cell
   }
-  puts "ECO 2: $terms terms given a sign flop and a shared sign inversion flop"
+  puts "ECO 2: $terms terms given a sign flop, and a sign inversion flop in each lane"
 }
 
 # REPAIR ON THE ECO CELLS
