@@ -94,8 +94,8 @@ driver = "BUFx2_ASAP7_75t_L"
 [frozen]
 start = "build/eco1/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["*u_term/signed_compare*"]
-reason = "each term gets its sign flop back, one on that term's own clock leaf and scan chain, 44 in all"
+except = ["*u_term/signed_compare*", "*u_lane/flip_n*"]
+reason = "the signed compare adds flops on existing clock leaves and scan chains: a sign flop for each term of the first lane on its field leaf, and a sign inversion flop for each term of every lane on its input leaf, 55 in all"
 
 # The specification's ECO limits: at most 400 cells added or resized, and at
 # most 2% of the instances moved. placed_cells counts the standard cells of
