@@ -694,7 +694,7 @@ proc eco1_edits {} {
 # The operand and both bounds are stored inverted, and an XOR with flip high
 # inverts them back.
 proc eco2_edits {} {
-  global block new_flops flip_gates
+  global block db eco_added new_flops flip_gates
   set flip_gates {}
   set lane_paths {}
   for {set lane 0} {[llength [flops_matching "^[literal "g_lane\[$lane\].u_lane/"]"]] > 0} {incr lane} {
@@ -753,6 +753,14 @@ proc eco2_edits {} {
     set sign_gate [add_cell OR2x2_ASAP7_75t_L [dict create A $slot_complement B [pin_net $equality D] Y $sign_load]]
     lappend new_flops $sign $field_peers
 
+    # The equality bit of a slot serves four terms, and their four sign gates
+    # would leave its INVx1 driver over the slew target (run 13's first try).
+    set equality_driver [[pin_net $equality D] getFirstOutput]
+    if {$equality_driver ne "NULL" && [[[$equality_driver getInst] getMaster] getName] eq "INVx1_ASAP7_75t_L"} {
+      [$equality_driver getInst] swapMaster [$db findMaster INVx3_ASAP7_75t_L]
+      lappend eco_added [$equality_driver getInst]
+    }
+
     # Coded column: the column select flops hold the complement of the
     # one-hot select, so each pair of columns is one OAI22 on the select and
     # flag complements.
@@ -778,8 +786,10 @@ proc eco2_edits {} {
 
     # Sign inversion for every lane, registered in each lane at edge 2 beside
     # its operands and stored complemented.
+    set flip_gate_output [new_net]
     set flip_load [new_net]
-    set flip_gate [add_cell NAND2x1_ASAP7_75t_L [dict create A $signed_range B $raw_column Y $flip_load]]
+    set flip_gate [add_cell NAND2x2_ASAP7_75t_L [dict create A $signed_range B $raw_column Y $flip_gate_output]]
+    set flip_buffer [add_cell BUFx12f_ASAP7_75t_L [dict create A $flip_gate_output Y $flip_load]]
     set flips {}
     set flip_flops {}
     foreach lane_path $lane_paths {
@@ -801,9 +811,24 @@ proc eco2_edits {} {
       }
     }
 
-    # Each cell goes to the middle of its loads, so loads come first.
-    foreach cell [concat $flips $flip_flops [list $flip_gate $coded_gate] $pair_gates [list $sign $sign_gate]] {
+    # Each cell goes to the middle of its loads, so loads come first. The
+    # buffer drives the four lanes' flops, and the gates ahead of it stay by
+    # the first lane's column select flops, whose outputs they read. Placed at
+    # the middle of the four lanes, they stretched the late page flags across
+    # the block, and with a NAND2x1 on the four flops the flag paths missed
+    # setup by 70.8 ps after routing (run 13's first try).
+    foreach cell [concat $flips $flip_flops [list $flip_buffer $sign $sign_gate]] {
       place_near_loads $cell
+    }
+    set xs {}
+    set ys {}
+    foreach select [flops_matching "${pattern}column_select"] {
+      lassign [$select getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach cell [concat [list $flip_gate $coded_gate] $pair_gates] {
+      place_at $cell [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     }
     lappend flip_gates {*}$flips
     incr terms
