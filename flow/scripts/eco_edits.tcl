@@ -728,7 +728,10 @@ proc eco2_edits {} {
     if {$equality eq "" || $low eq ""} {
       error "$term_path lacks a bound or equality flop"
     }
-    set field_peers [flops_matching "${pattern}(low_bound|high_bound|column_select|equality|negate)"]
+    # The sign flop is chained behind a bound flop. The column select
+    # flops drive the operand multiplexer, and one more pin on such a net
+    # took the new flop's SI pin to 329.8 ps at SS (run 13's second try).
+    set field_peers [flops_matching "${pattern}(low_bound|high_bound)"]
     set operand_peers [flops_matching "${pattern}value_n"]
 
     # Slot bit 67, found behind any buffers, gives the column of bit 69.
@@ -800,8 +803,13 @@ proc eco2_edits {} {
       if {$lane_low eq "" || $lane_high eq "" || $lane_operand eq ""} {
         error "$lane_path/g_term\[$term\] lacks a bound or operand flop"
       }
+      # The name is built from the operand flop's own, so that its brackets
+      # are escaped as in every other name of the database. Unescaped, the
+      # extraction's name map left 180 nets at the new flops without
+      # parasitics in sign-off (run 13's second try).
+      set lane_prefix [string range [$lane_operand getName] 0 [string first /g_term [$lane_operand getName]]]
       set flip [new_net]
-      set flip_flop [add_cell SDFHx1_ASAP7_75t_L [dict create D $flip_load QN $flip] "$lane_path/flip_n\[$term\]\$_DFF_P_"]
+      set flip_flop [add_cell SDFHx1_ASAP7_75t_L [dict create D $flip_load QN $flip] "${lane_prefix}flip_n\\\[$term\\\]\$_DFF_P_"]
       lappend new_flops $flip_flop [flops_matching "${lane_pattern}value_n"]
       lappend flip_flops $flip_flop
       foreach flop [list $lane_operand $lane_low $lane_high] {
