@@ -825,7 +825,7 @@ proc eco2_edits {} {
     # the middle of the four lanes, they stretched the late page flags across
     # the block, and with a NAND2x1 on the four flops the flag paths missed
     # setup by 70.8 ps after routing (run 13's first try).
-    foreach cell [concat $flips $flip_flops [list $flip_buffer $sign $sign_gate]] {
+    foreach cell [concat $flips $flip_flops [list $flip_buffer]] {
       place_near_loads $cell
     }
     set xs {}
@@ -837,6 +837,9 @@ proc eco2_edits {} {
     }
     foreach cell [concat [list $flip_gate $coded_gate] $pair_gates] {
       place_at $cell [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    }
+    foreach cell [list $sign $sign_gate] {
+      place_near_loads $cell
     }
     lappend flip_gates {*}$flips
     incr terms
