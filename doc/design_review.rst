@@ -136,9 +136,9 @@ Later work raised the cases below, and each changed the design or the flow.
    * - R3-1
      - high
      - With the second ECO, a term with the signed bit set on a coded column and a bound of 2^31 or more (a range of -100 to 100, or 0 to all ones) compared signed, where a coded column compares unsigned.
-     - The first lane holds each term's signed bit and computes the sign inversion from its edge 1 page flags and one-hot column select, holding it off on a coded column, and registers it at edge 2 for all four lanes, since every lane holds the same program and the records of one beat come from one page. That costs nine cells a term once (99 at ``TERMS`` = 11) and three XOR gates in each lane copy, where gating in every lane copy from its edge 2 tag cost eight cells a copy (352) and took the routed change to 540 cells.
+     - The first lane holds each term's signed bit and computes the sign inversion from its edge 1 page flags and one-hot column select, holding it off on a coded column, since every lane holds the same program and the records of one beat come from one page. Every lane registers that inversion at edge 2 beside its own operands. That costs eight cells a term and eight shared inverters once (96 at ``TERMS`` = 11), and a flop and three XOR gates a term in each lane (176). One inversion flop in the first lane for all four lanes missed setup by 71.9 ps after routing (run 12), and gating in every lane copy from its edge 2 tag cost eight cells a copy (352) and took the routed change to 540 cells.
      - the second ECO's bench with a signed range of 0xFFFFFF00 to 16 on a coded column (``test=packets``)
-     - open: the case fails on the earlier patch (17 of 32 records qualified) and passes on this one, and the edits are equivalent to the patched RTL, but the second ECO built with them in run 12 went over the 400-cell limit (450, 127 of them threshold swaps) with a hold miss after its reroute
+     - open: the case fails on the earlier patch (17 of 32 records qualified) and passes on this one, and the edits of 7e3e215 are equivalent to the patched RTL on a dry run, but no build of the second ECO with them met timing in run 13 (the last at -23.0 ps of setup on the page flag paths, 349 cells)
    * - R3-2
      - high
      - The tree builder placed each clock gate at its own depth, so ``clk_core`` spread over 190 ps at SS after routing (run 02) and hold repair took 7,983 buffers.

@@ -321,8 +321,8 @@ written from each revision's own database.
    * - ECO 2
      - Signed compare in ``pfe_term``. Bit 69 of a term slot makes the range
        compare two's complement on a raw column. The first lane holds the bit
-       and registers each term's sign inversion for all four lanes, two flops
-       a term.
+       and computes each term's sign inversion, and every lane registers it
+       beside its operands, five flops a term.
      - A range term with the bit set compares as two's complement when its
        column is raw in the record's page. Masked equality is unchanged, and
        a coded column compares its zero-extended code unsigned whatever the

@@ -32,3 +32,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 12_base,2026-12-27,0bb8fda (RTL of 05e24b5),final (after swaps; sign-off: port register skew over),13.0,0.0,13.2,0,0,9911.9
 12_eco1,2026-12-27,199d63d (ECO 1 patch on the run 12 base),final (after swaps; sign-off: port register skew over; reroute goal open),14.4,0.0,12.1,0,0,9910.2
 12_eco2,2026-12-27,199d63d (ECO 2 patch on the run 12 first ECO),final (stopped: 450 cells changed against 400),12.7,0.0,-12.6,0,,
+13_base,2026-12-27,d2a769c (RTL of 05e24b5; stages 1 to 5 as run 12),final (sign-off: pass),12.1,0.0,9.0,0,0,9941.8
+13_eco1,2026-12-27,998f25d (ECO 1 patch on the run 13 base),final (sign-off: clock-pin slew at TT 60.3 ps on 3 pins; reroute goal open),13.9,0.0,9.3,0,0,9940.2
+13_eco2_first,2026-12-27,998f25d (ECO 2 patch on the run 13 first ECO),final (flow extraction; flag paths to the flip flops -70.8 ps),-70.8,-1436.1,8.5,,0,9994.5
+13_eco2_second,2026-12-27,adcfbce (ECO 2 patch on the run 13 first ECO),final (sign-off stopped: 180 nets without parasitics; one SI pin at 329.8 ps),11.6,0.0,8.1,,0,9997.3
+13_eco2,2026-12-27,633a9bf (ECO 2 patch on the run 13 first ECO),final (flow extraction; no sign-off; sign flops misplaced),-23.0,-205.1,9.3,,0,9997.4

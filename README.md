@@ -13,67 +13,67 @@ clock (`clk_host`).
 
 ![Routed base, cells coloured by unit](runs/pfe_final.png)
 
-The picture is the final base of run 12, with the cells coloured by unit:
+The picture is the final base of run 13, with the cells coloured by unit:
 the four lanes, the page input and splitter, the record queue and compactor
 in the middle, the decoder and host FIFO logic around the four macro stacks,
 and the host strip on the east edge.
 
-**Release 1.1 (run 12, built from commits 05e24b5 to 199d63d) is laid out and not
-signed off.** It carries four repairs found after release 1.0: each port now
-closes on the clock edge at which the logic behind it enters reset, every
-core reset ends an open page packet on both sides, the page port waits for a
-finished dictionary load so that the next page meets the latency target, and
-the second ECO compares a signed term on a coded column unsigned, as the
-specification has it. The base and the first ECO were laid out again from
-synthesis in a clone with an empty build folder (run 12), and the second ECO
-was built on them. The base
-passes every check of sign-off but one, the skew of the page port registers
-at SS: one register of 545 is clocked 54.4 ps before their mean, against
-44.45 ps (`SIGNOFF FAIL pfe: 26 passed; failed: clocks`). The first ECO
-carries the same miss, since it keeps the base's clock tree, and routes every
-net again, so its goal on `nets_rerouted` stays open
-(`SIGNOFF FAIL pfe_eco1: 27 passed; failed: clocks; open: goals`). The second
-ECO, the final revision, stopped in its change count: 450 cells added or
-resized against the specification's 400, with hold at -12.6 ps at FF after
-its reroute, so it has no database and no sign-off in this release. Our own
-scripts passed on the base and, but for the clock sink comparison, on the
-first ECO.
-Release 1.0 (commit 8fb6e72, run 08) is the last signed-off release; it
-lacks these repairs. The misses stand in `signoff/pending`.
+**Release 1.1 (run 13, commits d2a769c to 633a9bf): the base is signed off,
+the ECO revisions are not.** The release carries four repairs found after
+release 1.0: each port closes on the clock edge at which the logic behind it
+enters reset, every core reset ends an open page packet on both sides, the
+page port waits for a finished dictionary load so that the next page meets
+the latency target, and the second ECO compares a signed term on a coded
+column unsigned, as the specification has it. The base passes sign-off
+(`SIGNOFF PASS pfe: 28 passed`), and our own scripts pass on it but for the
+flow's own slew margin, with one pin at 304.6 ps against 300 ps (the limit is
+320 ps). The first ECO misses the clock-pin slew limit at TT by 0.3 ps on 3 of
+11,224 pins after its reroute of every net, and its goal on rerouted nets
+stays open (`SIGNOFF FAIL pfe_eco1: 27 passed; failed: clocks; open:
+goals`). The second ECO, the final revision, was built three times in run 13
+with the sign inversion now registered in every lane. Each build stays
+within the change limits (349 to 350 cells added or resized, 11 moved), but
+none is signed off: the last (633a9bf) ends at -23.0 ps of setup on the page
+flag paths into the new flops and 367.2 ps of slew at one sign flop's SI pin
+(flow extraction), and no sign-off was run on it. Its edit script had placed
+every sign flop in the die's corner; that is mended at 08b4c46, which was not
+built.
+Release 1.0 (commit 8fb6e72, run 08) is the last release whose final
+revision is signed off; it lacks these repairs. The misses stand in
+`signoff/pending`.
 
-| Target | Specification | Base (run 12, 0bb8fda) | First ECO (run 12, 199d63d) |
+| Target | Specification | Base (run 13, d2a769c) | First ECO (run 13, 998f25d) |
 | --- | --- | --- | --- |
-| Size | about 50,000 cells, 12 macros | 50,549 cells at synthesis (buffers and ties aside), `TERMS` = 11; 64,984 after routing (fill and taps aside); 12 macros | 64,987 after routing |
-| Core clock, setup at SS, 5% OCV | 889 ps, WNS >= 0; margin target +10 ps | +13.0 ps (sign-off, func) | +14.4 ps (sign-off, func) |
-| Core clock, setup at TT, FF | 889 ps | +153.5 ps at TT, +223.4 ps at FF | +154.2 ps at TT, +225.0 ps at FF |
-| Host port output, setup at SS | 1000 ps | +177.8 ps | +177.3 ps |
-| Hold at SS, TT and FF | >= 0 | +19.0, +18.6 and +13.2 ps in both modes | +16.8, +16.5 and +12.1 ps in both modes |
-| Page port budget | 400 ps in and out | port skew 54.4 ps at SS against 44.5 ps (one of 545 registers; miss, open); 39.0 ps at TT | port skew 53.2 ps at SS on the same register (miss, open); 38.2 ps at TT |
-| Host port budget | 500 ps in and out | port skew 13.9 ps at SS against 50 ps | port skew 13.3 ps at SS against 50 ps |
+| Size | about 50,000 cells, 12 macros | 50,549 cells at synthesis (buffers and ties aside), `TERMS` = 11; 65,327 after routing (fill and taps aside); 12 macros | 65,331 after routing |
+| Core clock, setup at SS, 5% OCV | 889 ps, WNS >= 0; margin target +10 ps | +12.1 ps (sign-off, func) | +13.9 ps (sign-off, func) |
+| Core clock, setup at TT, FF | 889 ps | +149.9 ps at TT, +220.1 ps at FF | +151.1 ps at TT, +221.7 ps at FF |
+| Host port output, setup at SS | 1000 ps | +179.0 ps | +180.0 ps |
+| Hold at SS, TT and FF | >= 0 | +26.1, +20.2 and +9.0 ps in both modes | +25.4, +19.2 and +9.3 ps in both modes |
+| Page port budget | 400 ps in and out | port register skew 17.5 ps at SS against 44.45 ps, 14.5 ps at TT | 17.6 ps at SS, 14.4 ps at TT |
+| Host port budget | 500 ps in and out | port register skew 3.3 ps at SS against 50 ps | port register skew 3.5 ps at SS |
 | Outline | 1.6:1, 46% at start | die 206.06 x 128.79 um (1.600:1, 26,539 um2), core 201.74 x 124.47 um, 46.0% at floorplan | unchanged (frozen) |
-| Utilization after routing | | 55.8% | 55.8% |
+| Utilization after routing | | 55.9% | 55.9% |
 | Pins | page west, host east | floorplan check passes | unchanged (frozen), check passes |
 | Signal layers | M1 to M7, one third of M7 free | M7 bands from the floorplan script, floorplan check and sign-off routing check pass | unchanged |
-| SLVT share | at most 25% | 1.5% (975 of 64,984) | 1.6% (1,009 of 64,987) |
+| SLVT share | at most 25% | 1.5% (1,011 of 65,327) | 1.6% (1,023 of 65,331) |
 | Static IR drop | 3% per rail | 1.15% on VSS, 0.88% on VDD (estimate: typical-only macro views) | 1.15% on VSS, 0.88% on VDD (estimate) |
-| Clock skew | about 60 ps across `clk_core` at SS | 83.0 ps (sign-off; its check passes) | 84.8 ps (sign-off; its check passes) |
-| Clock slew at TT | 60 ps | 48.7 ps worst clock pin | 49.6 ps worst clock pin |
-| Slew, capacitance | 320 ps, Liberty limits; margin target 300 ps | no pin over the limit or the target at any corner; worst 300.0 ps at SS, 247.2 ps at TT, 261.8 ps at FF | no pin over the limit or the target at any corner; worst 299.9 ps at SS |
+| Clock skew | about 60 ps across `clk_core` at SS | 48.4 ps (sign-off) | 47.6 ps (sign-off) |
+| Clock slew at TT | 60 ps | 59.9 ps worst clock pin | 60.3 ps on 3 pins (miss, open) |
+| Slew, capacitance | 320 ps, Liberty limits; margin target 300 ps | no pin over the limit; worst 304.6 ps at SS (over the margin target, open), 271.4 ps at TT, 285.9 ps at FF | no pin over the limit or the target; worst 299.7 ps at SS |
 | DRC, LVS | no error beyond a stock block's | pass | pass |
 | Latency | at most 10 core cycles | 10 under the throughput condition, also right behind a dictionary load (at most 7); up to 28 for bursts that the port takes outside the condition (miss, open, `latency_burst_cycles`) | the same on the patched RTL |
 | Throughput | 1000 beats per kcycle under the throughput condition (interface specification, section Throughput: at most four host beats in any five core cycles) | 1000 on the workload; 979.1 at random selectivity of 20% a record (0.8 records a cycle on average) | 1000 on the workload and on bursts up to the first ECO's rule; 997.8 at random selectivity |
 | Bench, coverage, mutants | pass | pass, 100% lines and branches, 29 of 30 mutants killed | pass on the patched RTL, 100% lines and branches, 29 of 30 mutants killed |
-| ECO reserves | 150 ps on stall-driven enables, 40 ps on term-fed registers | +180.4 and +80.0 ps (flow extraction) | used by the first ECO: +35.3 ps on the stall-driven enables before its repair (flow estimate) |
-| ECO cells | at most 400 added or resized, 2% moved | | 66 added or resized (14 added, 52 resized, 30 of them threshold swaps), 11 moved (0.02%) |
+| ECO reserves | 150 ps on stall-driven enables, 40 ps on term-fed registers | +176.6 and +62.8 ps (flow extraction) | used by the first ECO: +48.6 ps on the stall-driven enables before its repair (flow estimate) |
+| ECO cells | at most 400 added or resized, 2% moved | | 42 added or resized (15 added, 27 resized, 11 of them threshold swaps), 11 moved (0.02%) |
 | Equivalence | each ECO with its changed RTL | pass | pass |
 
-The second ECO's edits add 320 cells with their repair, and the threshold
-swaps that then worked toward the +12 ps setup target of the flow resized 127
-more, which took the change over the limit. Its edits are equivalent to the
-patched RTL on the placed base (sign-off's equivalence check), and its bench,
-with a signed term on a coded column, passes (run 12 record). The final
-revision that is signed off is still release 1.0's (run 08, commit 8fb6e72),
-without the repairs of this release.
+The second ECO's edits add 321 cells with their repair. Their bench, with a
+signed term on a coded column, passes on the patched RTL. The edits of
+7e3e215 were equivalent to it on a dry run on run 12's first ECO (sign-off's
+equivalence check); the edits of the three builds, which add buffers and
+change names and scan order, were not checked so. Run 13's record gives the
+three builds and what each missed.
 
 Timing figures that touch the macros rest on their typical-only views and are
 estimates. The cell count of the specification (about 50,000) is compared
@@ -81,13 +81,12 @@ with synthesis; the locked limits hold the layout to a ceiling of twice that.
 
 ## What sign-off leaves out
 
-These notes came with the sign-off of run 12.
+These notes came with the sign-off of run 13.
 
 - DRC checks a random fifth of the die (55 of its 273 windows of 10 um) in
-  each run, and run 12 drew one set on the base and one on the first ECO. Run 09 drew 29 more
-  sets on release 1.0's final revision and reached 210 windows, and run 11
-  reached 197 on its base (maps in those records); the databases of run 12
-  have had one draw each.
+  each run. Run 13 ran sign-off twice on the base and once on the first
+  ECO. Run 09 drew 29 more sets on release 1.0's final revision and reached
+  210 windows, and run 11 reached 197 on its base (maps in those records).
 - ASAP7 has no LVS deck, so LVS traces the GDS's metal and vias to the cells'
   pins and extracts no device. The macros have no layout and are taken as
   their LEF pins, in DRC as well.
@@ -113,9 +112,8 @@ The base RTL was frozen at bd2ad24 for release 1.0 and changed for release
 page port's hold after a dictionary load): 50,549 cells and 7,598 um2 of
 standard cells at synthesis and 3,932 um2 of macros. The die is drawn at
 1.6:1 from the 46% starting utilization. The second ECO's patch holds the
-sign inversion off on a coded column with one sign flop and one registered
-inversion a term in the first lane, shared by all four lanes (design review
-R3-1).
+sign inversion off on a coded column with one sign flop a term in the first
+lane and the inversion registered in every lane (design review R3-1).
 
 ## Layout of the repository
 
@@ -154,8 +152,9 @@ folder took 10.5 minutes with `THREADS=8` on an otherwise idle machine
 d09b71b, run 10), and 13.8 minutes with `THREADS=8` on an otherwise idle
 machine (commit f027482, run 11). At commit 3549f6a, with the base flow at
 12 threads, it passed in 9.9 minutes at the lowest priority beside the
-post-route repair of run 12, and at commit 93643cb in 11.4 minutes on an
-otherwise idle machine.
+post-route repair of run 12, at commit 93643cb in 11.4 minutes on an
+otherwise idle machine, and at commit 9429985 in 14.3 minutes at the lowest
+priority beside an ECO build of run 13.
 
 Flow stages: `make synth`, `make scan`, `make floorplan`, `make pdn`,
 `make place`, `make cts`, `make groute`, `make route`, `make repair`,
@@ -170,7 +169,7 @@ and is not run by make; it ran at commit 943d6dd (run 11) and did not clear
 its last router markers. `make signoff` builds and signs off the base and both
 ECO revisions, each followed by our own scripts (`tools/own_checks.sh`), with
 sign-off at 8 threads. `make signoff-one CONFIG=... BUILD=... BASE=...` does
-one revision, as run 12 did at `SIGNOFF_THREADS=4` beside the next ECO's
+one revision, as run 13 did at `SIGNOFF_THREADS=4` beside the next ECO's
 build. `make scan-shift` simulates the scan chains and `make trial-eco` times
 both ECOs on the placed base. `make eco-source` builds each ECO revision's
 patched source tree and `make eco-bench` runs its bench. `make views` writes
