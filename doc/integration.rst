@@ -236,7 +236,7 @@ chain flops have only an inverting output, so a chain may invert its data.
 ``scan_en`` is also the test enable of every clock gate and must be low in
 functional operation. Its tree is buffered inside the block, and its delay
 from the port and worst slew are given under Clock insertion. Exact lengths are taken from the final netlist of each
-revision. ECO 2 adds two flops a term (22 at ``TERMS`` = 11), and these join
+revision. ECO 2 adds five flops a term (55 at ``TERMS`` = 11), and these join
 existing chains, so its lengths differ from the base.
 
 .. list-table::

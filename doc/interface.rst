@@ -216,11 +216,11 @@ beat is lost.
 Each dictionary load payload beat is written one word a cycle, because the
 dictionaries are single-port, so it holds the record queue head for eight core
 cycles. The port takes a load's beats while the pipeline and the queue have
-room. On an idle block it takes the header and 13 payload beats back to back
-and then one payload beat every eight core cycles. After the last beat of a
-load, ``page_tready`` stays low until every word of the load is written and the
-record queue has been empty for five cycles in a row, so the next packet
-starts on an empty pipeline.
+room. On an idle block it takes the header and 10 payload beats back to back,
+and each later payload beat within eight core cycles of the one before it.
+After the last beat of a load, ``page_tready`` stays low until every word of
+the load is written and the record queue has been empty for five cycles in a
+row, so the next packet starts on an empty pipeline.
 
 Latency
 -------

@@ -120,7 +120,7 @@
        "+test=mixed +seed=1",
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -213,6 +213,19 @@
+@@ -213,10 +213,23 @@
  1000. Outside the condition the queue fills and ``page_tready`` falls, and no
  beat is lost.
  
@@ -140,3 +140,8 @@
  Each dictionary load payload beat is written one word a cycle, because the
  dictionaries are single-port, so it holds the record queue head for eight core
  cycles. The port takes a load's beats while the pipeline and the queue have
+-room. On an idle block it takes the header and 10 payload beats back to back,
++room. On an idle block it takes the header and 13 payload beats back to back,
+ and each later payload beat within eight core cycles of the one before it.
+ After the last beat of a load, ``page_tready`` stays low until every word of
+ the load is written and the record queue has been empty for five cycles in a
