@@ -106,13 +106,14 @@ MARGIN_SCRIPTS := flow/scripts/8_slew.tcl flow/scripts/8_swap.tcl flow/scripts/s
 
 $(B)/8_final.hash: $(B)/7_repair.odb FORCE
 	@$(STAMP) $@ "PLATFORM CLOCK_TREE ROUTING FINISHING MARGIN_TARGETS CONSTRAINTS" $(B)/7_repair.odb $(SDC_FILES) \
-	  flow/scripts/8_final.tcl $(MARGIN_SCRIPTS) $(PLATFORM)
+	  flow/scripts/8_final.tcl flow/scripts/8_clock_slew.tcl $(MARGIN_SCRIPTS) $(PLATFORM)
 
-# Fill, extraction and reports, then the margin targets: drivers of pins over
-# the slew target and the cells of paths under the setup target get their
-# SLVT twins.
+# Fill, extraction and reports, then the margin targets: tree cells whose
+# clock loads are over the clock slew target, drivers of pins over the slew
+# target and the cells of paths under the setup target get their SLVT twins.
 $(B)/6_final.odb: $(B)/8_final.hash
 	$(OPENROAD) flow/scripts/8_final.tcl > $(B)/8_final.log 2>&1 || (tail -20 $(B)/8_final.log; exit 1)
+	$(OPENROAD) flow/scripts/8_clock_slew.tcl > $(B)/8_clock_slew.log 2>&1 || (tail -20 $(B)/8_clock_slew.log; exit 1)
 	$(OPENROAD) flow/scripts/8_slew.tcl > $(B)/8_slew.log 2>&1 || (tail -20 $(B)/8_slew.log; exit 1)
 	$(OPENROAD) flow/scripts/8_swap.tcl > $(B)/8_swap.log 2>&1 || (tail -20 $(B)/8_swap.log; exit 1)
 

@@ -153,6 +153,7 @@ set eco_route_iterations 10
 # above the 10 ps aimed at.
 set setup_target_ps 12
 set slew_target_ps 300
+set clock_pin_slew_target_ps 60 ;# SS, about 53 ps at TT on a wire-bound leaf, against the 60 ps limit
 set eco_cell_limit 400 ;# cells added or resized, the specification's ECO limit
 set eco_cell_reserve 10 ;# for what the final count finds beyond the stage summaries
 
