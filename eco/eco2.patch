@@ -31,7 +31,21 @@
  packets accepted before the program are evaluated with the old slots and those
 --- a/rtl/pfe.sv
 +++ b/rtl/pfe.sv
-@@ -146,9 +146,15 @@
+@@ -43,6 +43,7 @@
+   logic [3:0][255:0] split_columns;
+   logic              split_program;
+   logic [2:0]        split_program_beat;
++  logic [7:0]        page_flags;
+   logic [3:0]        lane_qualify_next;
+   logic [3:0][9:0]   lane_tag;
+   logic [3:0][255:0] lane_columns;
+@@ -142,13 +143,20 @@
+     .split_tag          (split_tag),
+     .split_columns      (split_columns),
+     .split_program      (split_program),
+-    .split_program_beat (split_program_beat)
++    .split_program_beat (split_program_beat),
++    .page_flags         (page_flags)
    );
  
    // PREDICATE LANES
@@ -48,10 +62,11 @@
      ) u_lane (
        .clk                (clk_core),
        .reset              (reset_core),
-@@ -159,6 +165,8 @@
+@@ -159,6 +167,9 @@
        .split_columns      (split_columns[i]),
        .split_program      (split_program),
        .split_program_beat (split_program_beat),
++      .page_flags         (page_flags),
 +      .shared_flip_next   (lane_flip_next[0]),
 +      .lane_flip_next     (lane_flip_next[i]),
        .lane_qualify_next  (lane_qualify_next[i]),
@@ -68,16 +83,17 @@
  ) (
    input  logic         clk,
    input  logic         reset,
-@@ -13,6 +14,8 @@
+@@ -13,6 +14,9 @@
    input  logic [255:0] split_columns,
    input  logic         split_program,
    input  logic [2:0]   split_program_beat,
++  input  logic [7:0]   page_flags,
 +  input  logic [TERMS-1:0] shared_flip_next,
 +  output logic [TERMS-1:0] lane_flip_next,
  
    // COMPACTOR
    output logic         lane_qualify_next,
-@@ -60,20 +63,35 @@
+@@ -60,20 +64,35 @@
    // registers its own operand beside the input columns.
    logic [TERMS-1:0] term_match;
    logic [TERMS-1:0] term_negate;
@@ -95,7 +111,7 @@
        .slot          (input_columns[80*(t%3) +: 70]),
        .input_clk     (input_clk),
        .split_columns (split_columns),
-+      .split_flags   (split_tag[7:0]),
++      .page_flags    (page_flags),
 +      .sign_flip     (!flip_n[t]),
 +      .sign_flip_next (term_flip_next[t]),
        .match         (term_match[t]),
@@ -128,7 +144,7 @@
    input  logic [69:0]  slot,
    input  logic         input_clk,
    input  logic [255:0] split_columns,
-+  input  logic [7:0]   split_flags,
++  input  logic [7:0]   page_flags,
 +  input  logic         sign_flip,
 +  output logic         sign_flip_next,
    output logic         match,
@@ -176,15 +192,15 @@
 +  // zero-extended code unsigned, so the inversion is held off when the term's
 +  // column is coded in the record's page. Every lane holds the same program
 +  // and the records of one beat come from one page, so the first lane computes
-+  // the inversion from the edge 1 flags, and each lane registers it beside its
-+  // own operands (sign_flip). It is held clear for masked equality, so that
-+  // the mask keeps bit 31.
++  // the inversion from the page's schema flags, and each lane registers it
++  // beside its own operands (sign_flip). It is held clear for masked
++  // equality, so that the mask keeps bit 31.
 +  logic coded_column;
 +  logic value_sign;
 +  logic low_sign;
 +  logic high_sign;
 +
-+  assign coded_column = |(column_select & split_flags);
++  assign coded_column = |(column_select & page_flags);
 +  assign sign_flip_next = !signed_compare_n & !coded_column;
 +  assign value_sign = value[31] ^ sign_flip;
 +  assign low_sign = low_bound[31] ^ sign_flip;
@@ -201,3 +217,26 @@
  
    // The lane applies the negate bit, folded into its product masks.
    assign match = equality ? masked_equal : in_range;
+--- a/rtl/pfe_splitter.sv
++++ b/rtl/pfe_splitter.sv
+@@ -29,7 +29,8 @@
+   output logic [3:0][9:0]   split_tag,
+   output logic [3:0][255:0] split_columns,
+   output logic              split_program,
+-  output logic [2:0]        split_program_beat
++  output logic [2:0]        split_program_beat,
++  output logic [7:0]        page_flags
+ );
+ 
+   localparam int PROGRAM_BEATS = (TERMS + 3) / 3;
+@@ -199,6 +200,10 @@
+     schema_byte_select <= header_byte_select;
+   end
+ 
++  // Coded flags of the page whose data beat is at edge 1, straight from the
++  // schema register for the lanes' signed compare.
++  assign page_flags = schema_flags;
++
+   // BEAT CLASSES
+   logic page_header;
+   logic page_data;

@@ -686,11 +686,11 @@ proc eco1_edits {} {
 # bit 69 (two above the equality bit) from the input of the inverter that
 # drives that bit, so its QN is the signed bit itself. The inversion of bit 31
 # is held off when the selected column is coded in the record's page
-# (column_select & input_tag[7:0]) and, because masked equality uses
-# high_bound as a mask, for equality terms, so the three XORs may act on every
-# load of their nets. Every operand of the gating comes from a QN pin, so it
+# (column_select & page_flags, the splitter's schema flags) and, because
+# masked equality uses high_bound as a mask, for equality terms, so the three
+# XORs may act on every load of their nets. Every operand of the gating comes from a QN pin, so it
 # is built as a product of sums, eight cells a term with the flop and XORs:
-#   flip = QN(signed_n) & QN(equality) & AND over k of (QN(column_select[k]) | QN(input_tag[k]))
+#   flip = QN(signed_n) & QN(equality) & AND over k of (QN(column_select[k]) | QN(schema_flags[k]))
 # The operand and both bounds are stored inverted, and an XOR with flip high
 # inverts them back.
 proc eco2_edits {} {
@@ -705,17 +705,18 @@ proc eco2_edits {} {
     error "no lane found"
   }
 
-  # Edge 1 page flags of the first lane, at the D pins of its edge 2 tag
-  # flops, and their complements, shared by every term.
+  # Page flags from the splitter's schema flops, whose QN pins give their
+  # complements. Each gets a buffer of its own for the first lane's terms,
+  # so that the splitter's own loads keep their timing.
   set flags_n {}
-  set flag_inverters {}
+  set flag_buffers {}
   for {set column 0} {$column < 8} {incr column} {
-    set tag [flops_matching "^[literal "$first_lane/input_tag\[$column\]"]\\$"]
-    if {[llength $tag] != 1} {
-      error "$first_lane/input_tag\[$column\] is not one flop"
+    set schema [flops_matching "^[literal "u_splitter/schema_flags\[$column\]"]\\$"]
+    if {[llength $schema] != 1} {
+      error "u_splitter/schema_flags\[$column\] is not one flop"
     }
     set complement [new_net]
-    lappend flag_inverters [add_cell INVx4_ASAP7_75t_L [dict create A [pin_net [lindex $tag 0] D] Y $complement]]
+    lappend flag_buffers [add_cell BUFx4_ASAP7_75t_L [dict create A [pin_net [lindex $schema 0] QN] Y $complement]]
     lappend flags_n $complement
   }
 
@@ -821,10 +822,7 @@ proc eco2_edits {} {
 
     # Each cell goes to the middle of its loads, so loads come first. The
     # buffer drives the four lanes' flops, and the gates ahead of it stay by
-    # the first lane's column select flops, whose outputs they read. Placed at
-    # the middle of the four lanes, they stretched the late page flags across
-    # the block, and with a NAND2x1 on the four flops the flag paths missed
-    # setup by 70.8 ps after routing (run 13's first try).
+    # the first lane's column select flops, whose outputs they read.
     foreach cell [concat $flips $flip_flops [list $flip_buffer]] {
       place_near_loads $cell
     }
@@ -847,7 +845,7 @@ proc eco2_edits {} {
   if {$terms == 0} {
     error "no term found"
   }
-  foreach cell $flag_inverters {
+  foreach cell $flag_buffers {
     place_near_loads $cell
   }
   puts "ECO 2: $terms terms given a sign flop, and a sign inversion flop in each lane"
