@@ -706,17 +706,19 @@ proc eco2_edits {} {
   }
 
   # Page flags from the splitter's schema flops, whose QN pins give their
-  # complements. Each gets a buffer of its own for the first lane's terms,
-  # so that the splitter's own loads keep their timing.
+  # complements. Each gets a buffer of its own beside the flop, which drives
+  # the long wire to the first lane's terms, so the flop sees only a stub.
+  # Placed by its loads instead, the buffer left that wire on the flop's
+  # SDFHx1 output, whose far end read 322.7 ps at SS.
   set flags_n {}
-  set flag_buffers {}
   for {set column 0} {$column < 8} {incr column} {
     set schema [flops_matching "^[literal "u_splitter/schema_flags\[$column\]"]\\$"]
     if {[llength $schema] != 1} {
       error "u_splitter/schema_flags\[$column\] is not one flop"
     }
     set complement [new_net]
-    lappend flag_buffers [add_cell BUFx4_ASAP7_75t_L [dict create A [pin_net [lindex $schema 0] QN] Y $complement]]
+    set buffer [add_cell BUFx4_ASAP7_75t_L [dict create A [pin_net [lindex $schema 0] QN] Y $complement]]
+    place_at $buffer {*}[[lindex $schema 0] getLocation]
     lappend flags_n $complement
   }
 
@@ -844,9 +846,6 @@ proc eco2_edits {} {
   }
   if {$terms == 0} {
     error "no term found"
-  }
-  foreach cell $flag_buffers {
-    place_near_loads $cell
   }
   puts "ECO 2: $terms terms given a sign flop, and a sign inversion flop in each lane"
 }
