@@ -116,7 +116,7 @@ it then stood.
      - The second ECO's XOR on the comparators' bit-31 inputs had no timing reserve.
      - 40 ps of setup slack held on every lane output register, and a trial of the second ECO on the placed base.
      - placed timing of the lane output registers and the trial
-     - closed at placement: +72 ps on the qualify registers, and the trial second ECO keeps +29.8 ps (run 04). After routing, +81.5 ps from the sign bits to the qualify registers on the signed-off base (run 06). With the coded-column gating of R3-1 the second ECO read -90.6 ps before its repair, and the repair took it over the 400-cell limit. Without it, the second ECO read +40.3 ps on the qualify registers before repair on the routed first ECO, changed 277 cells and signed off with +7.1 ps of setup (run 07): closed
+     - closed: +72 ps on the qualify registers at placement and +29.8 ps in the trial second ECO (run 04); with the coded-column gating of R3-1, +38.8 ps on the qualify registers before the repair of run 14's second ECO, whose setup passes sign-off at +15.1 ps
 
 Later findings
 --------------
@@ -136,9 +136,9 @@ Later work raised the cases below, and each changed the design or the flow.
    * - R3-1
      - high
      - With the second ECO, a term with the signed bit set on a coded column and a bound of 2^31 or more (a range of -100 to 100, or 0 to all ones) compared signed, where a coded column compares unsigned.
-     - The first lane holds each term's signed bit and computes the sign inversion from its edge 1 page flags and one-hot column select, holding it off on a coded column, since every lane holds the same program and the records of one beat come from one page. Every lane registers that inversion at edge 2 beside its own operands. That costs eight cells a term and eight shared inverters once (96 at ``TERMS`` = 11), and a flop and three XOR gates a term in each lane (176). One inversion flop in the first lane for all four lanes missed setup by 71.9 ps after routing (run 12), and gating in every lane copy from its edge 2 tag cost eight cells a copy (352) and took the routed change to 540 cells.
+     - The first lane holds each term's signed bit and computes the sign inversion from the page's coded flags (the splitter's schema register, one buffer a flag beside its flop) and the one-hot column select, holding it off on a coded column, since every lane holds the same program and the records of one beat come from one page. Every lane registers that inversion at edge 2 beside its own operands. One inversion flop in the first lane for all four lanes missed setup by 71.9 ps after routing (run 12), and gating in every lane copy from its edge 2 tag took the routed change to 540 cells. Flags taken from the edge 1 tag logic left 529 ps after the clock, and those paths missed setup by 117.9 ps after routing (run 14).
      - the second ECO's bench with a signed range of 0xFFFFFF00 to 16 on a coded column (``test=packets``)
-     - open: the case fails on the earlier patch (17 of 32 records qualified) and passes on this one, and the edits of 7e3e215 are equivalent to the patched RTL on a dry run, but no build of the second ECO with them met timing in run 13 (the last at -23.0 ps of setup on the page flag paths, 349 cells)
+     - closed: the case fails on the earlier patch (17 of 32 records qualified) and passes on this one; run 14's second ECO (114fce6) is equivalent to the patched RTL, meets setup at +15.1 ps with 371 cells added or resized, and passes every sign-off check but our goal on rerouted nets
    * - R3-2
      - high
      - The tree builder placed each clock gate at its own depth, so ``clk_core`` spread over 190 ps at SS after routing (run 02) and hold repair took 7,983 buffers.

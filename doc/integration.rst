@@ -9,8 +9,9 @@ supply mesh, which is fed from its M9 pins. The page port and ``clk_core``
 are on the west edge and the host port and ``clk_host`` on the east edge.
 The block is closed flat in ASAP7 at 889 ps on ``clk_core`` and 1000 ps on
 ``clk_host``. There are three revisions: the base and the two ECO
-revisions, each a routed database that passes sign-off (run 07). The second
-ECO revision is the final one.
+revisions, each a routed database. The base of run 14 passes sign-off, and
+both ECO revisions of run 14 pass every sign-off check but our own goal on
+the nets that an ECO routes again. The second ECO revision is the final one.
 
 Hand-off views
 --------------
@@ -159,14 +160,14 @@ typical supply) for the block and the top together, because the top's drop
 to the M9 pins adds to the block's own. Sign-off measures the block's share
 with every M9 strap held at the supply, and charges each dictionary SRAM
 2.5 mW and each FIFO macro 3 mW on top of their Liberty power. The figures
-below are from the signed-off base of run 06 and are estimates, because the macro
-power rests on typical-only views. The top may use what is left.
+below are from the signed-off base of run 14 and are estimates, because the
+macro power rests on typical-only views. The top may use what is left.
 
 ====== ====================================== ======================================
-Rail   Block's drop, run 06                   Left for the top
+Rail   Block's drop, run 14                   Left for the top
 ====== ====================================== ======================================
 VDD    0.88% (6.2 mV)                         2.12% (14.8 mV)
-VSS    1.15% (8.0 mV)                         1.85% (13.0 mV)
+VSS    1.15% (8.1 mV)                         1.85% (12.9 mV)
 ====== ====================================== ======================================
 
 Clocks and resets
@@ -221,7 +222,7 @@ port budgets count from it. The table gives the late arrival at every
 register and macro clock pin, from the clock port, with the extracted
 parasitics of the flow at each corner (``tools/clock_report.tcl``). An ECO
 keeps the tree's cells and places, but the ECO stage routes the whole design
-again, clock wires included, so the sinks move by a few picoseconds. Our own
+again, clock wires included, so the sinks move by up to 7.5 ps (run 14). Our own
 checks compare every sink with the revision before at SS and fail on one that
 moved by more than 1 ps, other than the flops that the ECO adds or removes,
 and that miss is open for both ECO revisions.
@@ -254,13 +255,13 @@ existing chains, so its lengths differ from the base.
      - ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
      - west
      - about 727 each
-     - 726 or 727 on the base (run 06), 718 to 734 after ECO 2 (run 07)
+     - 727 or 728 on the base, 718 to 739 after ECO 2 (run 14)
    * - 15
      - ``clk_host``
      - ``scan_in[15]``, ``scan_out[15]``
      - east
      - about 320
-     - 319 (run 06)
+     - 319 on the base and after ECO 2 (run 14)
 
 Latency and throughput
 ----------------------

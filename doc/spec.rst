@@ -162,24 +162,27 @@ ECO provisions
   so the new compare is two gate levels from registers. The base holds at least
   150 ps of setup slack at SS on every stall-driven enable, and a trial ECO 1
   netlist is timed on the placed base before netlist freeze.
-- ECO 2 (signed compare) adds one XOR on bit 31 of the operand and of both
-  bounds in every term. The program packet already carries the signed bit,
-  but the base never reads it, so synthesis removes its flop and the ECO adds
-  one flop a term on the term's own clock leaf and scan chain. The flop holds
-  the complement of signed and not masked equality, loaded through one OR2
-  from the input of the inverter that already drives slot bit 69 and from
-  slot bit 67, so its inverting output drives the three XORs directly and a
-  masked-equality term keeps its mask. A code is zero-extended and never
-  negative, so a coded column with code bounds (0 to 255) needs no gating:
-  both sides have bit 31 clear, and inverting it on both keeps their order.
-  That is five cells a term (the flop, the OR2 and three XORs), 220 at
-  ``TERMS`` = 11, which leaves 180 of the 400 for repair. The XOR sits
+- ECO 2 (signed compare) inverts bit 31 of the operand and of both bounds
+  on a range term whose signed bit is set and whose column is raw in the
+  record's page, which maps two's complement order onto unsigned order. The
+  program packet already carries the signed bit, but the base never reads it,
+  so synthesis removes its flop. The ECO adds one sign flop a term in the
+  first lane, on the term's own clock leaf and scan chain. It holds the
+  complement of signed and not masked equality, loaded through one OR2 from
+  the input of the inverter that already drives slot bit 69 and from slot bit
+  67. The first lane's gates combine it with the one-hot column select and
+  the page's coded flags, which come from the splitter's schema register
+  through one buffer a flag, into each term's sign inversion (an OAI22 a pair
+  of columns, a NOR4 and a NAND2), and a BUFx12f drives it to the four lanes.
+  Every lane holds the same program and the records of one beat come from
+  one page, so one inversion serves all four. Each lane registers it at edge
+  2 beside its own operands, one flop a term, which drives the term's three
+  XOR gates next to it. In run 14 the edits and their repair added 324 cells
+  and resized 15. The XOR sits
   beside the long 31-bit compare, which bit 31 joins only at its last gate,
   so the base holds 40 ps of setup slack from the bit-31 registers to the
   qualify registers, and a trial ECO 2 is timed on the placed base before
-  freeze. An earlier form of the ECO also held the inversion off for a coded
-  column with bounds of 2^31 or more, from the lane's tag, at eight cells a
-  term, and went over the 400-cell limit on the routed first ECO.
+  freeze.
 - Spare cells (inverters, NAND2, NOR2, XOR2, AO22 and buffers, inputs tied,
   ``dont_touch``) are spread over the lane bands and the compactor after global
   placement.
@@ -256,6 +259,12 @@ becomes early, so the SRAMs are clocked with the queue entries that feed them.
 
 After the tree, the flops of every scan chain are regrouped by clock leaf, so
 that neighbours in a chain share a leaf and most shift paths see no skew.
+
+A few leaves come out of the router far slower than their estimate (68 ps at
+SS against 37 ps on one queue entry leaf). After extraction, a tree cell
+whose clock loads are over 60 ps at SS gets its SLVT twin, which keeps the
+footprint and the wires, and then so does the cell that drives it. A swap is
+kept only if the worst hold slack does not fall.
 
 Routing and power
 -----------------

@@ -37,3 +37,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 13_eco2_first,2026-12-27,998f25d (ECO 2 patch on the run 13 first ECO),final (flow extraction; flag paths to the flip flops -70.8 ps),-70.8,-1436.1,8.5,,0,9994.5
 13_eco2_second,2026-12-27,adcfbce (ECO 2 patch on the run 13 first ECO),final (sign-off stopped: 180 nets without parasitics; one SI pin at 329.8 ps),11.6,0.0,8.1,,0,9997.3
 13_eco2,2026-12-27,633a9bf (ECO 2 patch on the run 13 first ECO),final (flow extraction; no sign-off; sign flops misplaced),-23.0,-205.1,9.3,,0,9997.4
+14_eco2_trial,2026-12-27,08b4c46 (ECO 2 patch on the run 13 first ECO; 7 threads),final (flow extraction; flag paths -117.9 ps after routing; swap budget reached),-31.6,-393.2,8.9,,0,9997.6
+14_base,2026-12-27,c6fc723 (stages 1 to 7 as run 13; last stages at 8 threads),final (sign-off: pass),12.1,0.0,9.0,0,0,9941.8
+14_eco1,2026-12-27,c6fc723 (ECO 1 patch of da4ccb2 on the run 14 base),final (sign-off: open; rerouted nets goal),13.9,0.0,9.3,,0,9940.2
+14_eco2_first,2026-12-27,5f1a090 (ECO 2 patch on the run 14 first ECO),final (flow extraction; 322.7 ps slew at a flag buffer input; sign-off equivalence pass),14.3,0.0,9.2,,0,9997.7
+14_eco2,2026-12-27,114fce6 (ECO 2 patch on the run 14 first ECO),final (sign-off: open; rerouted nets goal),15.1,0.0,9.6,,0,9997.7

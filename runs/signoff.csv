@@ -17,40 +17,41 @@ pfe,timed_endpoints,46922
 pfe,wire_length_um,665806
 pfe_eco1,bench_burst_beats_per_kcycle,1000
 pfe_eco1,bench_page_beats_per_kcycle,1000
-pfe_eco1,bench_random_beats_per_kcycle,996.1
-pfe_eco1,cell_area_um2,9953.39
+pfe_eco1,bench_random_beats_per_kcycle,997.8
+pfe_eco1,cell_area_um2,9940.24
 pfe_eco1,core_area_um2,25111.1
 pfe_eco1,die_area_um2,26539
 pfe_eco1,die_aspect,1.6
 pfe_eco1,eco_cells_changed,42
-pfe_eco1,eco_moved_pct,0.0213291
-pfe_eco1,eco_nets_rerouted_excess,38790
-pfe_eco1,excepted_endpoints,96
+pfe_eco1,eco_moved_pct,0.0168373
+pfe_eco1,eco_nets_rerouted_excess,38610
+pfe_eco1,excepted_endpoints,88
 pfe_eco1,exceptions,16
-pfe_eco1,hold_slack_ns,0.008907
+pfe_eco1,hold_slack_ns,0.009291
 pfe_eco1,max_delays_ns,0.889
 pfe_eco1,period_ns,0.889
-pfe_eco1,power_mw,108.242
-pfe_eco1,setup_slack_ns,0.017165
-pfe_eco1,synth_cells,55206
-pfe_eco1,timed_endpoints,46866
-pfe_eco1,wire_length_um,658085
+pfe_eco1,power_mw,107.983
+pfe_eco1,setup_slack_ns,0.013911
+pfe_eco1,synth_cells,55097
+pfe_eco1,timed_endpoints,46886
+pfe_eco1,wire_length_um,665818
 pfe_eco2,bench_burst_beats_per_kcycle,1000
 pfe_eco2,bench_page_beats_per_kcycle,1000
-pfe_eco2,bench_random_beats_per_kcycle,996.1
-pfe_eco2,cell_area_um2,10001.3
+pfe_eco2,bench_random_beats_per_kcycle,997.8
+pfe_eco2,cell_area_um2,9997.74
 pfe_eco2,core_area_um2,25111.1
 pfe_eco2,die_area_um2,26539
 pfe_eco2,die_aspect,1.6
-pfe_eco2,eco_cells_changed,277
-pfe_eco2,eco_moved_pct,0.00758668
-pfe_eco2,excepted_endpoints,96
+pfe_eco2,eco_cells_changed,371
+pfe_eco2,eco_moved_pct,0.0167542
+pfe_eco2,eco_nets_rerouted_excess,38828
+pfe_eco2,excepted_endpoints,88
 pfe_eco2,exceptions,16
-pfe_eco2,hold_slack_ns,0.009364
+pfe_eco2,hold_slack_ns,0.009601
 pfe_eco2,max_delays_ns,0.889
 pfe_eco2,period_ns,0.889
-pfe_eco2,power_mw,108.066
-pfe_eco2,setup_slack_ns,0.007087
-pfe_eco2,synth_cells,55395
-pfe_eco2,timed_endpoints,47042
-pfe_eco2,wire_length_um,659999
+pfe_eco2,power_mw,108.009
+pfe_eco2,setup_slack_ns,0.015085
+pfe_eco2,synth_cells,55560
+pfe_eco2,timed_endpoints,47106
+pfe_eco2,wire_length_um,672372

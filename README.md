@@ -13,67 +13,59 @@ clock (`clk_host`).
 
 ![Routed base, cells coloured by unit](runs/pfe_final.png)
 
-The picture is the final base of run 13, with the cells coloured by unit:
+The picture is the final base of run 14, with the cells coloured by unit:
 the four lanes, the page input and splitter, the record queue and compactor
 in the middle, the decoder and host FIFO logic around the four macro stacks,
 and the host strip on the east edge.
 
-**Release 1.1 (run 13, commits d2a769c to 633a9bf): the base is signed off,
-the ECO revisions are not.** The release carries four repairs found after
-release 1.0: each port closes on the clock edge at which the logic behind it
-enters reset, every core reset ends an open page packet on both sides, the
-page port waits for a finished dictionary load so that the next page meets
-the latency target, and the second ECO compares a signed term on a coded
-column unsigned, as the specification has it. The base passes sign-off
-(`SIGNOFF PASS pfe: 28 passed`), and our own scripts pass on it but for the
-flow's own slew margin, with one pin at 304.6 ps against 300 ps (the limit is
-320 ps). The first ECO misses the clock-pin slew limit at TT by 0.3 ps on 3 of
-11,224 pins after its reroute of every net, and its goal on rerouted nets
-stays open (`SIGNOFF FAIL pfe_eco1: 27 passed; failed: clocks; open:
-goals`). The second ECO, the final revision, was built three times in run 13
-with the sign inversion now registered in every lane. Each build stays
-within the change limits (349 to 350 cells added or resized, 11 moved), but
-none is signed off: the last (633a9bf) ends at -23.0 ps of setup on the page
-flag paths into the new flops and 367.2 ps of slew at one sign flop's SI pin
-(flow extraction), and no sign-off was run on it. Its edit script had placed
-every sign flop in the die's corner; that is mended at 08b4c46, which was not
-built.
+**Run 14 (commits c6fc723 to 114fce6): the base is signed off, and both ECO
+revisions pass every sign-off check but one goal of our own.** The layout
+carries four repairs found after release 1.0: each port closes on the clock
+edge at which the logic behind it enters reset, every core reset ends an
+open page packet on both sides, the page port waits for a finished
+dictionary load so that the next page meets the latency target, and the
+second ECO compares a signed term on a coded column unsigned, as the
+specification has it. The base passes sign-off (`SIGNOFF PASS pfe: 28
+passed`), and our own scripts pass on it but for the flow's own slew margin,
+with one pin at 304.6 ps against 300 ps (the limit is 320 ps). Both ECO
+revisions stay within the change limits and end `SIGNOFF OPEN` with 28
+checks passed: the one item open is our goal that an ECO reroute at most
+five nets a changed cell, since the ECO stage routes every net again (38,610
+and 38,828 nets over). The same reroute moves thousands of clock sinks by
+more than our own 1 ps bound. So neither ECO revision is signed off. The
+clock skew at SS, 61.7 ps on the base and 60.7 ps on both ECO revisions, is
+over the plan's 60 ps target since the clock leaf swaps of the base's last
+stage.
 Release 1.0 (commit 8fb6e72, run 08) is the last release whose final
 revision is signed off; it lacks these repairs. The misses stand in
 `signoff/pending`.
 
-| Target | Specification | Base (run 13, d2a769c) | First ECO (run 13, 998f25d) |
-| --- | --- | --- | --- |
-| Size | about 50,000 cells, 12 macros | 50,549 cells at synthesis (buffers and ties aside), `TERMS` = 11; 65,327 after routing (fill and taps aside); 12 macros | 65,331 after routing |
-| Core clock, setup at SS, 5% OCV | 889 ps, WNS >= 0; margin target +10 ps | +12.1 ps (sign-off, func) | +13.9 ps (sign-off, func) |
-| Core clock, setup at TT, FF | 889 ps | +149.9 ps at TT, +220.1 ps at FF | +151.1 ps at TT, +221.7 ps at FF |
-| Host port output, setup at SS | 1000 ps | +179.0 ps | +180.0 ps |
-| Hold at SS, TT and FF | >= 0 | +26.1, +20.2 and +9.0 ps in both modes | +25.4, +19.2 and +9.3 ps in both modes |
-| Page port budget | 400 ps in and out | port register skew 17.5 ps at SS against 44.45 ps, 14.5 ps at TT | 17.6 ps at SS, 14.4 ps at TT |
-| Host port budget | 500 ps in and out | port register skew 3.3 ps at SS against 50 ps | port register skew 3.5 ps at SS |
-| Outline | 1.6:1, 46% at start | die 206.06 x 128.79 um (1.600:1, 26,539 um2), core 201.74 x 124.47 um, 46.0% at floorplan | unchanged (frozen) |
-| Utilization after routing | | 55.9% | 55.9% |
-| Pins | page west, host east | floorplan check passes | unchanged (frozen), check passes |
-| Signal layers | M1 to M7, one third of M7 free | M7 bands from the floorplan script, floorplan check and sign-off routing check pass | unchanged |
-| SLVT share | at most 25% | 1.5% (1,011 of 65,327) | 1.6% (1,023 of 65,331) |
-| Static IR drop | 3% per rail | 1.15% on VSS, 0.88% on VDD (estimate: typical-only macro views) | 1.15% on VSS, 0.88% on VDD (estimate) |
-| Clock skew | about 60 ps across `clk_core` at SS | 48.4 ps (sign-off) | 47.6 ps (sign-off) |
-| Clock slew at TT | 60 ps | 59.9 ps worst clock pin | 60.3 ps on 3 pins (miss, open) |
-| Slew, capacitance | 320 ps, Liberty limits; margin target 300 ps | no pin over the limit; worst 304.6 ps at SS (over the margin target, open), 271.4 ps at TT, 285.9 ps at FF | no pin over the limit or the target; worst 299.7 ps at SS |
-| DRC, LVS | no error beyond a stock block's | pass | pass |
-| Latency | at most 10 core cycles | 10 under the throughput condition, also right behind a dictionary load (at most 7); up to 28 for bursts that the port takes outside the condition (miss, open, `latency_burst_cycles`) | the same on the patched RTL |
-| Throughput | 1000 beats per kcycle under the throughput condition (interface specification, section Throughput: at most four host beats in any five core cycles) | 1000 on the workload; 979.1 at random selectivity of 20% a record (0.8 records a cycle on average) | 1000 on the workload and on bursts up to the first ECO's rule; 997.8 at random selectivity |
-| Bench, coverage, mutants | pass | pass, 100% lines and branches, 29 of 30 mutants killed | pass on the patched RTL, 100% lines and branches, 29 of 30 mutants killed |
-| ECO reserves | 150 ps on stall-driven enables, 40 ps on term-fed registers | +176.6 and +62.8 ps (flow extraction) | used by the first ECO: +48.6 ps on the stall-driven enables before its repair (flow estimate) |
-| ECO cells | at most 400 added or resized, 2% moved | | 42 added or resized (15 added, 27 resized, 11 of them threshold swaps), 11 moved (0.02%) |
-| Equivalence | each ECO with its changed RTL | pass | pass |
-
-The second ECO's edits add 321 cells with their repair. Their bench, with a
-signed term on a coded column, passes on the patched RTL. The edits of
-7e3e215 were equivalent to it on a dry run on run 12's first ECO (sign-off's
-equivalence check); the edits of the three builds, which add buffers and
-change names and scan order, were not checked so. Run 13's record gives the
-three builds and what each missed.
+| Target | Specification | Base (run 14, c6fc723) | First ECO (run 14, c6fc723) | Second ECO, final (run 14, 114fce6) |
+| --- | --- | --- | --- | --- |
+| Size | about 50,000 cells, 12 macros | 50,549 cells at synthesis (buffers and ties aside), `TERMS` = 11; 65,327 after routing (fill and taps aside); 12 macros | 65,331 after routing | 65,655 after routing |
+| Core clock, setup at SS, 5% OCV | 889 ps, WNS >= 0; margin target +10 ps | +12.1 ps (sign-off, func) | +13.9 ps (sign-off, func) | +15.1 ps (sign-off, func) |
+| Core clock, setup at TT, FF | 889 ps | +149.8 ps at TT, +220.0 ps at FF | +151.6 ps at TT, +222.0 ps at FF | +151.8 ps at TT, +222.0 ps at FF |
+| Host port output, setup at SS | 1000 ps | +179.0 ps | +180.0 ps | +180.5 ps |
+| Hold at SS, TT and FF | >= 0 | +26.2, +20.2 and +9.0 ps in both modes | +24.4, +19.6 and +9.3 ps in both modes | +25.6, +19.9 and +9.6 ps in both modes |
+| Page port budget | 400 ps in and out | port register skew 17.6 ps at SS against 44.45 ps, 14.6 ps at TT | 17.7 ps at SS, 14.5 ps at TT | 17.2 ps at SS, 14.2 ps at TT |
+| Host port budget | 500 ps in and out | port register skew 3.3 ps at SS against 50 ps | 3.5 ps at SS | 3.6 ps at SS |
+| Outline | 1.6:1, 46% at start | die 206.06 x 128.79 um (1.600:1, 26,539 um2), core 201.74 x 124.47 um, 46.0% at floorplan | unchanged (frozen) | unchanged (frozen) |
+| Utilization after routing | | 55.9% | 55.9% | 56.1% |
+| Pins | page west, host east | floorplan check passes | unchanged (frozen), check passes | unchanged (frozen), check passes |
+| Signal layers | M1 to M7, one third of M7 free | M7 bands from the floorplan script, floorplan check and sign-off routing check pass | unchanged | unchanged |
+| SLVT share | at most 25% | 1.6% (1,014 of 65,327) | 1.6% (1,026 of 65,331) | 1.6% (1,062 of 65,655) |
+| Static IR drop | 3% per rail | 1.15% on VSS, 0.88% on VDD (estimate: typical-only macro views) | 1.15% on VSS, 0.88% on VDD (estimate) | 1.15% on VSS, 0.88% on VDD (estimate) |
+| Clock skew | about 60 ps across `clk_core` at SS (plan) | 61.7 ps (sign-off; over the plan's target) | 60.7 ps (sign-off; over the plan's target) | 60.7 ps (sign-off; over the plan's target) |
+| Clock slew at TT | 60 ps | 57.9 ps worst clock pin | 58.3 ps | 59.3 ps |
+| Slew, capacitance | 320 ps, Liberty limits; margin target 300 ps | no pin over the limit; worst 304.6 ps at SS (over the margin target, open), 271.4 ps at TT, 285.9 ps at FF | no pin over the limit or the target; worst 299.7 ps at SS | no pin over the limit or the target; worst 299.5 ps at SS |
+| DRC, LVS | no error beyond a stock block's | pass | pass | pass |
+| Latency | at most 10 core cycles | 10 under the throughput condition, also right behind a dictionary load (at most 7); up to 28 for bursts that the port takes outside the condition (miss, open, `latency_burst_cycles`) | the same on the patched RTL | the same on the patched RTL |
+| Throughput | 1000 beats per kcycle under the throughput condition (interface specification, section Throughput: at most four host beats in any five core cycles) | 1000 on the workload; 979.1 at random selectivity of 20% a record (0.8 records a cycle on average) | 1000 on the workload and on bursts up to the first ECO's rule; 997.8 at random selectivity | the same as the first ECO |
+| Bench, coverage, mutants | pass | pass, 100% lines and branches, 29 of 30 mutants killed | pass on the patched RTL, 100% lines and branches, 29 of 30 mutants killed | pass on the patched RTL, 100% lines and branches, 29 of 30 mutants killed |
+| ECO reserves | 150 ps on stall-driven enables, 40 ps on term-fed registers | +176.6 and +62.8 ps (flow extraction) | used by the first ECO: +48.6 ps on the stall-driven enables before its repair (flow estimate) | used by the second ECO: +38.8 ps on the qualify registers before its repair (flow estimate) |
+| ECO cells | at most 400 added or resized, 2% moved | | 42 added or resized (15 added, 27 resized, 11 of them threshold swaps), 11 moved (0.02%) | 371 added or resized (324 added, 47 resized, with 6 slew and 27 setup threshold swaps), 11 moved (0.02%) |
+| Equivalence | each ECO with its changed RTL | pass | pass | pass |
+| Rerouted nets | our goal: at most five a changed cell | | 38,610 over (open) | 38,828 over (open) |
 
 Timing figures that touch the macros rest on their typical-only views and are
 estimates. The cell count of the specification (about 50,000) is compared
@@ -81,11 +73,11 @@ with synthesis; the locked limits hold the layout to a ceiling of twice that.
 
 ## What sign-off leaves out
 
-These notes came with the sign-off of run 13.
+These notes came with the sign-off of run 14.
 
 - DRC checks a random fifth of the die (55 of its 273 windows of 10 um) in
-  each run. Run 13 ran sign-off twice on the base and once on the first
-  ECO. Run 09 drew 29 more sets on release 1.0's final revision and reached
+  each run. Run 14 ran sign-off once on the base and on the second ECO and
+  twice on the first ECO. Run 09 drew 29 more sets on release 1.0's final revision and reached
   210 windows, and run 11 reached 197 on its base (maps in those records).
 - ASAP7 has no LVS deck, so LVS traces the GDS's metal and vias to the cells'
   pins and extracts no device. The macros have no layout and are taken as
@@ -113,7 +105,8 @@ page port's hold after a dictionary load): 50,549 cells and 7,598 um2 of
 standard cells at synthesis and 3,932 um2 of macros. The die is drawn at
 1.6:1 from the 46% starting utilization. The second ECO's patch holds the
 sign inversion off on a coded column with one sign flop a term in the first
-lane and the inversion registered in every lane (design review R3-1).
+lane, the page's coded flags taken from the splitter's schema register, and
+the inversion registered in every lane (design review R3-1).
 
 ## Layout of the repository
 
@@ -153,14 +146,16 @@ d09b71b, run 10), and 13.8 minutes with `THREADS=8` on an otherwise idle
 machine (commit f027482, run 11). At commit 3549f6a, with the base flow at
 12 threads, it passed in 9.9 minutes at the lowest priority beside the
 post-route repair of run 12, at commit 93643cb in 11.4 minutes on an
-otherwise idle machine, and at commit 9429985 in 14.3 minutes at the lowest
-priority beside an ECO build of run 13.
+otherwise idle machine, at commit 9429985 in 14.3 minutes at the lowest
+priority beside an ECO build of run 13, and at commit 114fce6 in 11.2
+minutes at the lowest priority beside the second ECO's build of run 14.
 
 Flow stages: `make synth`, `make scan`, `make floorplan`, `make pdn`,
 `make place`, `make cts`, `make groute`, `make route`, `make repair`,
 `make final` (with its threshold swaps to the margin targets), `make gds`. Each
 stage saves a database in `build/pfe/` and reruns only when the content of its
-inputs changes. The base stages run at 12 threads. `make eco1` and `make eco2`
+inputs changes. The base stages run at 12 threads (run 14 ran its last
+base stages, from fill and extraction on, at 8). `make eco1` and `make eco2`
 build the ECO revisions from the routed database of the revision before, at
 11 threads, and route every net again. A stage that routes only the changed
 nets beside the held wiring of every other net (`flow/scripts/eco_route.sh`
