@@ -160,7 +160,8 @@ What stays open
   is over the plan's 60 ps target, from the clock swaps. The driver step of
   the clock slew stage gains 0.1 ps and costs about 6 ps of skew, so the
   next layout of the base should drop it. The clock-pin slew margin at TT is
-  0.7 ps on the final revision.
+  0.7 ps on the final revision, and the plan's own 50 ps target at TT is
+  missed on every revision (57.9 to 59.3 ps), as in run 13.
 - Our slew margin check still fails on the base (304.6 ps against the
   flow's 300 ps target, ``pfe_margin_slew``).
 
@@ -172,10 +173,16 @@ Not run
   edits of c6fc723, which 5f1a090 and 114fce6 change only in the second
   ECO's procedure; make would build the first ECO again at HEAD, because the
   edit script is among its inputs.
-- DRC draws beyond the one of each sign-off run.
+- DRC draws beyond the one of each sign-off run, but for two more on the
+  second ECO (``--only drc --seed 31`` and ``32``), which passed (600 and
+  622 s at 4 threads).
 - Sign-off of the 08b4c46 trial and of the 5f1a090 build, whose netlist
   passed sign-off's equivalence check alone.
 
 CI (``.ci/run`` with an empty home folder) passed on a clean clone of
 114fce6 in 11.2 minutes at the lowest priority beside the second ECO's
-build. VIEWS_LINE
+build. ``make views`` at 4 threads (14:58 to 15:25) wrote the hand-off views
+of all three revisions, and each passed its check against its own flat
+timing at SS, TT and FF. The check then failed, as it must, on the model with
+one arc moved (24.93 ps) and on the abstract with an M7 obstruction across
+the reserved bands.

@@ -56,7 +56,7 @@ revision is signed off; it lacks these repairs. The misses stand in
 | SLVT share | at most 25% | 1.6% (1,014 of 65,327) | 1.6% (1,026 of 65,331) | 1.6% (1,062 of 65,655) |
 | Static IR drop | 3% per rail | 1.15% on VSS, 0.88% on VDD (estimate: typical-only macro views) | 1.15% on VSS, 0.88% on VDD (estimate) | 1.15% on VSS, 0.88% on VDD (estimate) |
 | Clock skew | about 60 ps across `clk_core` at SS (plan) | 61.7 ps (sign-off; over the plan's target) | 60.7 ps (sign-off; over the plan's target) | 60.7 ps (sign-off; over the plan's target) |
-| Clock slew at TT | 60 ps | 57.9 ps worst clock pin | 58.3 ps | 59.3 ps |
+| Clock slew at TT | 60 ps (plan: 50 ps) | 57.9 ps worst clock pin (over the plan's target) | 58.3 ps | 59.3 ps |
 | Slew, capacitance | 320 ps, Liberty limits; margin target 300 ps | no pin over the limit; worst 304.6 ps at SS (over the margin target, open), 271.4 ps at TT, 285.9 ps at FF | no pin over the limit or the target; worst 299.7 ps at SS | no pin over the limit or the target; worst 299.5 ps at SS |
 | DRC, LVS | no error beyond a stock block's | pass | pass | pass |
 | Latency | at most 10 core cycles | 10 under the throughput condition, also right behind a dictionary load (at most 7); up to 28 for bursts that the port takes outside the condition (miss, open, `latency_burst_cycles`) | the same on the patched RTL | the same on the patched RTL |
@@ -77,7 +77,7 @@ These notes came with the sign-off of run 14.
 
 - DRC checks a random fifth of the die (55 of its 273 windows of 10 um) in
   each run. Run 14 ran sign-off once on the base and on the second ECO and
-  twice on the first ECO. Run 09 drew 29 more sets on release 1.0's final revision and reached
+  twice on the first ECO, and two more draws on the second ECO. Run 09 drew 29 more sets on release 1.0's final revision and reached
   210 windows, and run 11 reached 197 on its base (maps in those records).
 - ASAP7 has no LVS deck, so LVS traces the GDS's metal and vias to the cells'
   pins and extracts no device. The macros have no layout and are taken as
