@@ -168,11 +168,13 @@ What stays open
 Not run
 -------
 
-- A clean-checkout ``make signoff``. The ECO revisions were built with
+- A clean-checkout ``make signoff``. The second ECO was built with
   ``make -o build/eco1/6_final.odb eco2``, so the first ECO stands at the
-  edits of c6fc723, which 5f1a090 and 114fce6 change only in the second
-  ECO's procedure; make would build the first ECO again at HEAD, because the
-  edit script is among its inputs.
+  edit script of c6fc723, which 5f1a090 and 114fce6 change only in the
+  second ECO's procedure. A clone of b52bafa, with run 14's base folder and
+  an empty first ECO folder, then ran ``make eco1`` at 11 threads (15:13 to
+  16:01): its netlist and DEF are the same to the byte as run 14's first ECO
+  (``6_final.v`` c358e05d..., ``6_final.def`` 16513e8f...).
 - DRC draws beyond the one of each sign-off run, but for two more on the
   second ECO (``--only drc --seed 31`` and ``32``), which passed (600 and
   622 s at 4 threads).
