@@ -236,6 +236,7 @@ image: $(B)/5_place.odb
 # changes.
 .PHONY: eco1 eco2 check-eco-changes-bad
 ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_edits.tcl flow/scripts/scan_procs.tcl flow/scripts/route_procs.tcl \
+  flow/scripts/eco_route.sh flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl flow/scripts/drc_check.tcl \
   flow/scripts/eco_final.tcl $(MARGIN_SCRIPTS) \
   tools/eco_changes.py $(PLATFORM)
 
@@ -251,11 +252,11 @@ $(E2)/1_synth.hash: FORCE
 
 # Each ECO reads the SPEF that its base's stage wrote beside the database.
 $(E1)/eco.hash: $(E1)/1_synth.v $(ECO1_BASE) FORCE
-	@$(STAMP) $@ "PLATFORM PLACEMENT CLOCK_TREE ROUTING FINISHING MARGIN_TARGETS CONSTRAINTS" $(E1)/1_synth.v $(ECO1_BASE) \
+	@$(STAMP) $@ "PLATFORM PLACEMENT CLOCK_TREE ROUTING ECO_ROUTING_BESIDE_HELD_WIRING FINISHING MARGIN_TARGETS CONSTRAINTS" $(E1)/1_synth.v $(ECO1_BASE) \
 	  $(ECO1_BASE:.odb=.spef) $(SDC_FILES) $(ECO_SCRIPTS)
 
 $(E2)/eco.hash: $(E2)/1_synth.v $(ECO2_BASE) FORCE
-	@$(STAMP) $@ "PLATFORM PLACEMENT CLOCK_TREE ROUTING FINISHING MARGIN_TARGETS CONSTRAINTS" $(E2)/1_synth.v $(ECO2_BASE) \
+	@$(STAMP) $@ "PLATFORM PLACEMENT CLOCK_TREE ROUTING ECO_ROUTING_BESIDE_HELD_WIRING FINISHING MARGIN_TARGETS CONSTRAINTS" $(E2)/1_synth.v $(ECO2_BASE) \
 	  $(ECO2_BASE:.odb=.spef) $(SDC_FILES) $(ECO_SCRIPTS)
 
 $(E1)/design.json: $(RTL_FILES) eco/eco1.patch eco/eco1_bench.patch tools/eco_source.sh
@@ -272,14 +273,16 @@ $(E1)/1_synth.v $(E2)/1_synth.v: %/1_synth.v: %/1_synth.hash %/design.json
 
 # The threshold swaps of the base close the last misses, and the change count
 # runs again on the written database, which is removed if it is over the
-# limits so that make never takes it as built. The ECO stages run at 11
-# threads, as the revisions of run 12 were built, because routing repeats
+# limits so that make never takes it as built. The ECO stages run at 7
+# threads, as the revisions of run 15 were built, because routing repeats
 # exactly only at a fixed count.
-ECO_THREADS := 11
+ECO_THREADS := 7
 ECO_OPENROAD := THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS)
 $(E1)/6_final.odb: $(E1)/eco.hash
 	ECO=1 ECO_BASE=$(ECO1_BASE) BUILD_DIR=$(E1) $(ECO_OPENROAD) flow/scripts/eco.tcl > $(E1)/eco.log 2>&1 \
 	  || (tail -20 $(E1)/eco.log; exit 1)
+	BUILD_DIR=$(E1) THREADS=$(ECO_THREADS) sh flow/scripts/eco_route.sh $(E1) $(E1)/eco_edits.odb $(E1)/eco_route.odb $(ECO1_BASE) \
+	  > $(E1)/eco_route.log 2>&1 || (cat $(E1)/eco_route.log; exit 1)
 	ECO=1 BUILD_DIR=$(E1) $(ECO_OPENROAD) flow/scripts/eco_final.tcl > $(E1)/eco_final.log 2>&1 \
 	  || (tail -20 $(E1)/eco_final.log; exit 1)
 	BUILD_DIR=$(E1) $(ECO_OPENROAD) flow/scripts/8_slew.tcl > $(E1)/8_slew.log 2>&1 \
@@ -292,6 +295,8 @@ $(E1)/6_final.odb: $(E1)/eco.hash
 $(E2)/6_final.odb: $(E2)/eco.hash
 	ECO=2 ECO_BASE=$(ECO2_BASE) BUILD_DIR=$(E2) $(ECO_OPENROAD) flow/scripts/eco.tcl > $(E2)/eco.log 2>&1 \
 	  || (tail -20 $(E2)/eco.log; exit 1)
+	BUILD_DIR=$(E2) THREADS=$(ECO_THREADS) sh flow/scripts/eco_route.sh $(E2) $(E2)/eco_edits.odb $(E2)/eco_route.odb $(ECO2_BASE) \
+	  > $(E2)/eco_route.log 2>&1 || (cat $(E2)/eco_route.log; exit 1)
 	ECO=2 BUILD_DIR=$(E2) $(ECO_OPENROAD) flow/scripts/eco_final.tcl > $(E2)/eco_final.log 2>&1 \
 	  || (tail -20 $(E2)/eco_final.log; exit 1)
 	BUILD_DIR=$(E2) $(ECO_OPENROAD) flow/scripts/8_slew.tcl > $(E2)/8_slew.log 2>&1 \

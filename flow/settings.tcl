@@ -139,11 +139,11 @@ set congestion_iterations 50
 set route_end_iteration 64
 
 # ECO ROUTING BESIDE HELD WIRING
-# Read only by flow/scripts/eco_route.sh, which make does not run. Beside held
-# wiring the router stalls within a few passes on markers against held nets,
-# so each round stops after ten passes, and the held nets that its markers
-# name may move in the next.
-set eco_route_iterations 10
+# Read by flow/scripts/eco_route.sh. Beside held wiring the markers that
+# stay after ten passes fall in the later passes (run 15), so each round runs
+# the full count of the base's routing; held nets that a round's markers name
+# may move in the next.
+set eco_route_iterations 64
 
 # MARGIN TARGETS
 # The last stage of every revision works to these, inside the sign-off

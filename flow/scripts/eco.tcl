@@ -98,44 +98,5 @@ close $handle
 write_db $build_dir/eco_edits.odb
 
 # WIRES
-# Every signal wire is taken off and the design is routed again from the
-# guides, which global routing has updated for the changed nets. Routing only
-# the changed nets beside held wiring did not converge on this design (runs 05,
-# 06 and 11), and every net is therefore routed again.
-set rerouted {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    lappend rerouted $net
-  }
-}
-puts "Wires taken off: [llength $rerouted] nets"
-
-# DETAILED ROUTE
-set drc_report $build_dir/eco.drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
-
-# ANTENNAS
-# Rerouted long nets can break the antenna rules again, so repair and route
-# are repeated until they hold.
-for {set round 0} {[set antenna_nets [check_antennas -report_file $build_dir/eco.antenna.rpt]] > 0} {incr round} {
-  if {$round == 3} {
-    error "$antenna_nets nets break the antenna rules after $round repairs"
-  }
-  repair_antennas -iterations 3
-  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
-}
-
-set markers 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-puts "Router markers: $markers"
-if {![design_is_routed]} {
-  write_db $build_dir/eco.failed.odb
-  error "unrouted nets remain"
-}
-write_names $build_dir/eco_route.routed $rerouted
-write_db $build_dir/eco_route.odb
+# flow/scripts/eco_route.sh routes the changed nets from here, beside the held
+# wiring of every other net.
