@@ -28,4 +28,4 @@ set handle [open $list_file.markers w]
 puts $handle $markers
 close $handle
 puts "Round result: [llength $routing] nets routed, [llength $movable] movable,\
-  $markers markers, [llength $named] held nets named in them"
+  $markers markers, [llength $named] held nets named in them or with M2 over changed cells"

@@ -63,7 +63,10 @@ proc changed_nets {signatures} {
 
 # CELLS UNDER HELD WIRES
 # A held wire that reaches down to M1 where a changed cell now stands would
-# short its pins or block their access, so such a net is routed too. Boxes
+# short its pins, so such a net is routed too. A held M2 wire over a changed
+# cell takes the tracks from which the router reaches the cell's M1 pins, and
+# markers against such wires stayed through every pass of a round (run 15), so
+# such a net stays regular with its wire and the router may move it. Boxes
 # are binned on a 2 um grid for the search.
 set bin_size 2000
 
@@ -136,12 +139,14 @@ proc wire_patches {def_file} {
   return $patches
 }
 
-# Returns the held entry, or an empty list when a shape on M1 or V1 lies over
-# a changed cell and the net is to be routed instead.
+# Returns the held entry; "route" when a shape on M1 or V1 lies over a
+# changed cell and the net is to be routed instead; "move" when no such shape
+# does but an M2 wire does, and the net is to stay movable.
 proc copy_to_special {net patches bins} {
   set tech [[ord::get_db] getTech]
   set wire [$net getWire]
   set boxes {}
+  set over_m2 0
   set iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -163,9 +168,16 @@ proc copy_to_special {net patches bins} {
         lappend boxes [list wire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
       if {$low eq "M1" && [over_cells $bins [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-        return {}
+        return route
+      }
+      if {!$over_m2 && $low eq "M2" && ![$shape isVia]
+          && [over_cells $bins [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        set over_m2 1
       }
     }
+  }
+  if {$over_m2} {
+    return move
   }
 
   set swire [odb::dbSWire_create $net ROUTED]
@@ -389,8 +401,9 @@ proc marker_nets {report} {
 # does not follow nets that turn special or regular, so a second round in the
 # same session read stale pins (DRT-0218). Each round therefore runs in a
 # process of its own. Markers that the revision before has as well (see
-# eco_check.tcl) are not counted. Returns the nets routed, the markers left
-# and the held nets that they name.
+# eco_check.tcl) are not counted. Returns the nets routed, the markers left,
+# and the held nets that they name together with those made movable over
+# changed cells.
 proc route_round {routed movable cells drc_report base_report} {
   global block build_dir eco_route_iterations
   set routing {}
@@ -416,6 +429,7 @@ proc route_round {routed movable cells drc_report base_report} {
   set bins [cell_bins $cells]
   set held {}
   set under_cells 0
+  set over_cells {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routing $net]
         || [dict exists $moving $net]} {
@@ -426,16 +440,21 @@ proc route_round {routed movable cells drc_report base_report} {
       set net_patches [dict get $patches [$net getName]]
     }
     set entry [copy_to_special $net $net_patches $bins]
-    if {$entry eq ""} {
+    if {$entry eq "route"} {
       odb::dbWire_destroy [$net getWire]
       dict set routing $net 1
       incr under_cells
       continue
     }
+    if {$entry eq "move"} {
+      dict set moving $net 1
+      lappend over_cells $net
+      continue
+    }
     dict set held $net $entry
   }
   puts "Held [dict size $held] nets as special wiring; routing [dict size $routing], $under_cells of them\
-    over changed cells; [dict size $moving] movable"
+    over changed cells; [dict size $moving] movable, [llength $over_cells] of them with M2 over changed cells"
 
   clear_access_points
   file delete $drc_report
@@ -452,7 +471,7 @@ proc route_round {routed movable cells drc_report base_report} {
   }
   set near [held_nets_near $held $boxes 0.2]
   puts "Held nets named in the markers: [llength $named], within 0.2 um of them: [llength $near]"
-  set named [lsort -unique [concat $named $near]]
+  set named [lsort -unique [concat $named $near $over_cells]]
   dict for {net entry} $held {
     attach_wire $entry
   }
