@@ -139,11 +139,13 @@ set congestion_iterations 50
 set route_end_iteration 64
 
 # ECO ROUTING BESIDE HELD WIRING
-# Read by flow/scripts/eco_route.sh. Beside held wiring the markers that
-# stay after ten passes fall in the later passes (run 15), so each round runs
-# the full count of the base's routing; held nets that a round's markers name
-# may move in the next.
-set eco_route_iterations 64
+# Read by flow/scripts/eco_route.sh. In the trials of run 15 a round either
+# cleared its markers within seven passes or kept a few against held nets to
+# the end of 64, which only the next round, with those held nets movable,
+# cleared. So each round stops after 20 passes, and the stage allows 16
+# rounds.
+set eco_route_iterations 20
+set eco_route_rounds 16
 
 # MARGIN TARGETS
 # The last stage of every revision works to these, inside the sign-off

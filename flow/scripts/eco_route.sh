@@ -10,7 +10,11 @@ build=$1
 input=$2
 output=$3
 before=$4
-rounds=8
+rounds=$(sed -n 's/^set eco_route_rounds \([0-9][0-9]*\)$/\1/p' flow/settings.tcl)
+if [ -z "$rounds" ]; then
+  echo "ECO ROUTE: no eco_route_rounds in flow/settings.tcl"
+  exit 1
+fi
 export BUILD_DIR=$build
 list=$build/eco_route.list
 openroad="openroad -exit -no_init -threads $THREADS"
