@@ -49,7 +49,7 @@ global_route -start_incremental
 index_names
 eco${eco}_edits
 split_slow_scan_enable_loads 40
-strengthen_slow_drivers 25
+strengthen_slow_drivers 25 $signatures
 legalize $eco_added
 hook_up_flops
 global_connect

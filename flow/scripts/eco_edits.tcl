@@ -424,13 +424,13 @@ proc split_slow_scan_enable_loads {reserve_ps} {
 }
 
 # NEAR-LIMIT NETS
-# That reroute moved an ordinary net's slew too: one splitter net went from
-# 301.8 to 325.0 ps at SS in the first ECO on run 06's base, behind a driver
-# that was already SLVT. The driver of each net whose loads read within the
-# reserve of the limit at either corner, in the extraction of the revision
-# before, takes the next drive strength of its own function and threshold
-# before the reroute. Scan flops keep their size, and a cell with no larger
-# size is left to the threshold swaps after routing.
+# A net that an edit changes is routed again, and its slew moves with its
+# wire: one splitter net went from 301.8 to 325.0 ps at SS when the first ECO
+# on run 06's base routed every net again. The driver of each changed net
+# whose loads read within the reserve of the limit at either corner, in the
+# extraction of the revision before, takes the next drive strength of its own
+# function and threshold before routing. Scan flops keep their size, and a
+# cell with no larger size is left to the threshold swaps after routing.
 proc slow_load_pins {limit_ps} {
   global max_slew_ps
   set_max_transition $limit_ps [current_design]
@@ -464,15 +464,24 @@ proc larger_master {master} {
   return NULL
 }
 
-proc strengthen_slow_drivers {reserve_ps} {
+# Only nets whose pins the edits changed are looked at. Every other net keeps
+# its wire and with it the slew of the revision before, and a larger driver
+# would have to be routed again with all of its net.
+proc strengthen_slow_drivers {reserve_ps signatures} {
   global max_slew_ps eco_added
   set drivers {}
+  set unchanged {}
   foreach name [slow_load_pins [expr {$max_slew_ps - $reserve_ps}]] {
     set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
     if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
       continue
     }
-    dict set drivers [$driver getInst] [$net getName]
+    set net_name [$net getName]
+    if {[dict exists $signatures $net_name] && [dict get $signatures $net_name] eq [net_signature $net]} {
+      dict set unchanged $net_name 1
+      continue
+    }
+    dict set drivers [$driver getInst] $net_name
   }
   set resized 0
   set kept 0
@@ -491,7 +500,8 @@ proc strengthen_slow_drivers {reserve_ps} {
     lappend eco_added $inst
     incr resized
   }
-  puts "Nets within $reserve_ps ps of the slew limit: [dict size $drivers], drivers resized $resized, left $kept"
+  puts "Nets within $reserve_ps ps of the slew limit: [dict size $drivers] changed by the edits, drivers resized\
+    $resized, left $kept; [dict size $unchanged] unchanged nets left as they were"
 }
 
 # CHANGES

@@ -29,13 +29,28 @@ CHECK_DB=$before CHECK_REPORT=$build/eco_base.check.rpt \
 
 cp "$build/eco_route.nets" "$list"
 : > "$list.movable"
+# The changed cells, and the cells whose pins the router found no access to
+cp "$build/eco_route.cells" "$list.cells"
 current=$input
 round=1
 while :; do
-  ROUTE_IN=$current ROUTE_OUT=$output ROUTE_NETS=$list ROUTE_CELLS=$build/eco_route.cells \
+  if ! ROUTE_IN=$current ROUTE_OUT=$output ROUTE_NETS=$list ROUTE_CELLS=$list.cells \
     ROUTE_DRC=$build/eco_route.drc.rpt ROUTE_BASE_CHECK=$build/eco_base.check.rpt \
-    $openroad flow/scripts/eco_route.tcl > "$build/eco_route.$round.log" 2>&1 \
-    || { tail -20 "$build/eco_route.$round.log"; exit 1; }
+    $openroad flow/scripts/eco_route.tcl > "$build/eco_route.$round.log" 2>&1; then
+    # A pin with no access point (DRT-1231) stops the router. Held wiring over
+    # its cell is in the way, so the cell joins the changed cells, whose held
+    # nets are routed or made movable, and the round runs again from the same
+    # database.
+    pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$build/eco_route.$round.log")
+    if [ -z "$pins" ] || [ "$round" -eq "$rounds" ]; then
+      tail -20 "$build/eco_route.$round.log"
+      exit 1
+    fi
+    echo "$pins" | sed 's|/[^/]*$||' >> "$list.cells"
+    echo "Round $round: no access point on $(echo "$pins" | tr '\n' ' ')"
+    round=$((round + 1))
+    continue
+  fi
   current=$output
   markers=$(cat "$list.markers")
   if [ "$markers" -gt 0 ]; then
