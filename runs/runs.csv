@@ -42,3 +42,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 14_eco1,2026-12-27,c6fc723 (ECO 1 patch of da4ccb2 on the run 14 base),final (sign-off: open; rerouted nets goal),13.9,0.0,9.3,,0,9940.2
 14_eco2_first,2026-12-27,5f1a090 (ECO 2 patch on the run 14 first ECO),final (flow extraction; 322.7 ps slew at a flag buffer input; sign-off equivalence pass),14.3,0.0,9.2,,0,9997.7
 14_eco2,2026-12-27,114fce6 (ECO 2 patch on the run 14 first ECO),final (sign-off: open; rerouted nets goal),15.1,0.0,9.6,,0,9997.7
+15_eco1,2026-12-27,8d547f6 (ECO 1 patch on the run 14 base; changed nets routed beside held wiring; 7 threads),final (sign-off: pass),12.1,0.0,9.0,,0,9940.1

@@ -18,23 +18,23 @@ pfe,wire_length_um,665806
 pfe_eco1,bench_burst_beats_per_kcycle,1000
 pfe_eco1,bench_page_beats_per_kcycle,1000
 pfe_eco1,bench_random_beats_per_kcycle,997.8
-pfe_eco1,cell_area_um2,9940.24
+pfe_eco1,cell_area_um2,9940.05
 pfe_eco1,core_area_um2,25111.1
 pfe_eco1,die_area_um2,26539
 pfe_eco1,die_aspect,1.6
-pfe_eco1,eco_cells_changed,42
-pfe_eco1,eco_moved_pct,0.0168373
-pfe_eco1,eco_nets_rerouted_excess,38610
+pfe_eco1,eco_cells_changed,22
+pfe_eco1,eco_moved_pct,0
+pfe_eco1,eco_nets_rerouted_excess,-121
 pfe_eco1,excepted_endpoints,88
 pfe_eco1,exceptions,16
-pfe_eco1,hold_slack_ns,0.009291
+pfe_eco1,hold_slack_ns,0.008996
 pfe_eco1,max_delays_ns,0.889
 pfe_eco1,period_ns,0.889
-pfe_eco1,power_mw,107.983
-pfe_eco1,setup_slack_ns,0.013911
+pfe_eco1,power_mw,107.993
+pfe_eco1,setup_slack_ns,0.012098
 pfe_eco1,synth_cells,55097
 pfe_eco1,timed_endpoints,46886
-pfe_eco1,wire_length_um,665818
+pfe_eco1,wire_length_um,665884
 pfe_eco2,bench_burst_beats_per_kcycle,1000
 pfe_eco2,bench_page_beats_per_kcycle,1000
 pfe_eco2,bench_random_beats_per_kcycle,997.8
