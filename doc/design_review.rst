@@ -160,9 +160,9 @@ Later work raised the cases below, and each changed the design or the flow.
    * - R3-5
      - medium
      - Routing only the changed nets after a post-route repair or an ECO stops on SE and SI pins of unchanged scan flops (DRT-1231), and once those nets are routed from nothing it leaves markers against unchanged wires (1,019 on run 06's repair, 178 on the first ECO on run 05's base).
-     - The post-route repair routes the whole design again from the guides, with 25 ps of setup and 15 ps of hold margin, and a threshold swap stage closes the last few picoseconds without moving a wire. The ECO stage routes the whole design again too. A stage that holds every unchanged net as special wiring and routes the changed nets in rounds (``flow/scripts/eco_route.sh``, not run by make) came down to 4 router markers on the first ECO and did not clear them (run 11).
-     - the post-route repair of run 06, the first ECO on run 10's base (run 11)
-     - closed for the base (run 06); open for the ECOs, which route every net again
+     - The post-route repair routes the whole design again from the guides, with 25 ps of setup and 15 ps of hold margin, and a threshold swap stage closes the last few picoseconds without moving a wire. The ECO stage (``flow/scripts/eco_route.sh``) holds every unchanged net as special wiring and routes the changed nets in rounds of 20 passes; held nets that markers name or pass near, and held nets whose M2 wire crosses a changed cell, may move in the next round, and a cell whose pin has no access point counts as changed. The edits resize only drivers of nets that they change.
+     - the first ECO on run 14's base (run 15): routed in two rounds, 44 nets routed again, SIGNOFF PASS
+     - closed for the base (run 06) and the first ECO (run 15); open for the second ECO, whose signed revision is still run 14's full reroute
    * - R4-1
      - high
      - With 17 rows in the host FIFO and row 0x7F on the port, ``rst_host_n`` falling inside the setup window of a ``clk_host`` edge changed ``host_tvalid``, and with it the eight read pointer flops, which survive the reset, so the pointer could settle to any mix of 0x7F and 0x80 (rows lost, or 145 sent where 17 were due). The page port's handshake into the splitter's in-packet flag had the same structure.

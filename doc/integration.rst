@@ -9,9 +9,10 @@ supply mesh, which is fed from its M9 pins. The page port and ``clk_core``
 are on the west edge and the host port and ``clk_host`` on the east edge.
 The block is closed flat in ASAP7 at 889 ps on ``clk_core`` and 1000 ps on
 ``clk_host``. There are three revisions: the base and the two ECO
-revisions, each a routed database. The base of run 14 passes sign-off, and
-both ECO revisions of run 14 pass every sign-off check but our own goal on
-the nets that an ECO routes again. The second ECO revision is the final one.
+revisions, each a routed database. The base of run 14 and the first ECO of
+run 15 pass sign-off. The second ECO revision, run 14's, passes every
+sign-off check but our own goal on the nets that an ECO routes again. The
+second ECO revision is the final one.
 
 Hand-off views
 --------------
@@ -221,11 +222,15 @@ The top balances its own tree against the block's insertion delay, and the
 port budgets count from it. The table gives the late arrival at every
 register and macro clock pin, from the clock port, with the extracted
 parasitics of the flow at each corner (``tools/clock_report.tcl``). An ECO
-keeps the tree's cells and places, but the ECO stage routes the whole design
-again, clock wires included, so the sinks move by up to 7.5 ps (run 14). Our own
-checks compare every sink with the revision before at SS and fail on one that
-moved by more than 1 ps, other than the flops that the ECO adds or removes,
-and that miss is open for both ECO revisions.
+keeps the tree's cells and places and the wires of every clock net whose
+sinks it leaves alone. A leaf that gains or loses a flop is routed again:
+in run 15's first ECO, 19 sinks on the two leaves that lost stall flops
+moved by up to 3.6 ps, and every other sink by less than 1 ps. Run 14's
+second ECO routed the whole design again, clock wires included, and its sinks
+moved by up to 7.5 ps. Our own checks compare every sink with the revision
+before at SS and fail on one that moved by more than 1 ps, other than the
+flops that the ECO adds or removes, and that miss is open for both ECO
+revisions.
 
 .. include:: clock_insertion.inc
 
