@@ -29,28 +29,27 @@ CHECK_DB=$before CHECK_REPORT=$build/eco_base.check.rpt \
 
 cp "$build/eco_route.nets" "$list"
 : > "$list.movable"
-# The changed cells, and the cells whose pins the router found no access to
-cp "$build/eco_route.cells" "$list.cells"
+: > "$list.pins"
 current=$input
 round=1
 while :; do
-  if ! ROUTE_IN=$current ROUTE_OUT=$output ROUTE_NETS=$list ROUTE_CELLS=$list.cells \
-    ROUTE_DRC=$build/eco_route.drc.rpt ROUTE_BASE_CHECK=$build/eco_base.check.rpt \
+  if ! ROUTE_IN=$current ROUTE_OUT=$output ROUTE_NETS=$list ROUTE_CELLS=$build/eco_route.cells \
+    ROUTE_PINS=$list.pins ROUTE_DRC=$build/eco_route.drc.rpt ROUTE_BASE_CHECK=$build/eco_base.check.rpt \
     $openroad flow/scripts/eco_route.tcl > "$build/eco_route.$round.log" 2>&1; then
-    # A pin with no access point (DRT-1231) stops the router. Held wiring over
-    # its cell is in the way, so the cell joins the changed cells, whose held
-    # nets are routed or made movable, and the round runs again from the same
-    # database.
+    # A pin with no access point (DRT-1231) stops the router, on nets that no
+    # edit touched as well. The round runs again from the same database with
+    # that pin's net routed from nothing.
     pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$build/eco_route.$round.log")
     if [ -z "$pins" ] || [ "$round" -eq "$rounds" ]; then
       tail -20 "$build/eco_route.$round.log"
       exit 1
     fi
-    echo "$pins" | sed 's|/[^/]*$||' >> "$list.cells"
+    echo "$pins" >> "$list.pins"
     echo "Round $round: no access point on $(echo "$pins" | tr '\n' ' ')"
     round=$((round + 1))
     continue
   fi
+  : > "$list.pins"
   current=$output
   markers=$(cat "$list.markers")
   if [ "$markers" -gt 0 ]; then

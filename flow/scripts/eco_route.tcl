@@ -19,6 +19,13 @@ set list_file $::env(ROUTE_NETS)
 set routed [read_names $list_file net]
 set movable [read_names $list_file.movable net]
 set cells [read_names $::env(ROUTE_CELLS) inst]
+# Nets of pins that the router found no access to in the round before, which
+# are routed from nothing in this one
+foreach pin [read_pin_nets $::env(ROUTE_PINS)] {
+  if {[lsearch -exact $routed $pin] < 0} {
+    lappend routed $pin
+  }
+}
 lassign [route_round $routed $movable $cells $::env(ROUTE_DRC) $::env(ROUTE_BASE_CHECK)] routing markers named
 write_db $::env(ROUTE_OUT)
 

@@ -497,6 +497,28 @@ proc read_names {path kind} {
   return $objects
 }
 
+# The nets of the pins (INSTANCE/PIN) that a file lists
+proc read_pin_nets {path} {
+  global block
+  set nets {}
+  set handle [open $path]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"
+        || [set net [$iterm getNet]] eq "NULL"} {
+      close $handle
+      error "no pin $name on a net in the database ($path)"
+    }
+    lappend nets $net
+  }
+  close $handle
+  return $nets
+}
+
 proc write_names {path objects} {
   set handle [open $path w]
   foreach object $objects {
