@@ -160,7 +160,7 @@ Later work raised the cases below, and each changed the design or the flow.
    * - R3-5
      - medium
      - Routing only the changed nets after a post-route repair or an ECO stops on SE and SI pins of unchanged scan flops (DRT-1231), and once those nets are routed from nothing it leaves markers against unchanged wires (1,019 on run 06's repair, 178 on the first ECO on run 05's base).
-     - The post-route repair routes the whole design again from the guides, with 25 ps of setup and 15 ps of hold margin, and a threshold swap stage closes the last few picoseconds without moving a wire. The ECO stage (``flow/scripts/eco_route.sh``) holds every unchanged net as special wiring and routes the changed nets in rounds of 20 passes; held nets that markers name or pass near, and held nets whose M2 wire crosses a changed cell, may move in the next round, and a cell whose pin has no access point counts as changed. The edits resize only drivers of nets that they change.
+     - The post-route repair routes the whole design again from the guides, with 25 ps of setup and 15 ps of hold margin, and a threshold swap stage closes the last few picoseconds without moving a wire. The ECO stage (``flow/scripts/eco_route.sh``) holds every unchanged net as special wiring and routes the changed nets in rounds of 20 passes; held nets that markers name or pass near, and held nets whose M2 wire crosses a changed cell, may move in the next round, and a pin that has no access point has its net routed from nothing. The edits resize only drivers of nets that they change.
      - the first ECO on run 14's base (run 15): routed in two rounds, 44 nets routed again, SIGNOFF PASS
      - closed for the base (run 06) and the first ECO (run 15); open for the second ECO, whose signed revision is still run 14's full reroute
    * - R4-1
