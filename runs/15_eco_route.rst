@@ -142,7 +142,7 @@ cell as changed, as 8d547f6 does, routed one held net over it and made three
 movable, and the pin still had no access point, so the build was stopped in
 round 8, after 90 minutes of routing.
 
-Two trials looked past that, on copies:
+Three trials looked past that, on copies of its databases:
 
 - The edited database of this build routed with every unchanged net
   regular and keeping its wire (no held wiring, so that the router sees
@@ -152,8 +152,14 @@ Two trials looked past that, on copies:
 - Round 6 of the stopped build again, from its database, with the scripts of
   ee09fb2 at 14 threads: the D pin's net routed from nothing cleared the
   access point, the router ended with no marker, and the check found 71 new
-  markers, against 296 after round 4.
-  The trial was in its seventh round when this record was written.
+  markers, against 296 after round 4. Its seventh round ended with 7 router markers,
+  and the trial ended there.
+- The same seventh round with held nets within 0.2 um of the check's
+  markers made movable as well (a change to the stage that is not
+  committed): 598 more nets became movable, the round stopped once on
+  ``DRT-1231`` at another unchanged flop's scan enable pin, and when run
+  again ended with 15 router markers, against 7 without the change. The
+  trial was stopped there.
 
 What stays open
 ---------------
@@ -165,9 +171,12 @@ What stays open
 - The second ECO's routing stage needs fewer rounds. The router's markers
   do not show corner spacing against held special wiring, so a clean round
   meets a check with hundreds of markers, and each marker's held net only
-  moves in the round after. Next, held nets near the check's markers should
-  move as well, as they do for the router's. A pin with no access point now
-  has its net routed from nothing (ee09fb2); no build has run with it yet.
+  moves in the round after. Making held nets near the check's markers
+  movable made the next round worse in the trial above, so the way forward
+  is still open: a form of held wiring whose corner spacing the router
+  checks would remove the cause. A pin with no access point now has its net
+  routed from nothing (ee09fb2); no build has run with it yet, and in the
+  trials a new such pin turned up as more nets became movable.
 - With 940 nets of new wiring and 323 new nets after round 2, the second ECO
   had used about three quarters of the bound that its 329 changed cells give
   (1,645 nets, before threshold swaps add to it).
