@@ -111,6 +111,10 @@ proc over_cells {bins left bottom right top} {
 # width, the non-default rule and the end extensions. It hides the router's
 # patches (RECT), and the decoder cannot hand them to Tcl, so they are read
 # from a DEF of the same database.
+# The router extends both ends of a special box of shape NONE by half its
+# width, so a held wire looked longer to it than to the checker, and the
+# corners at its true ends went unchecked. The boxes are therefore given a
+# shape (COREWIRE) that the router takes as drawn.
 proc wire_patches {def_file} {
   set pattern {(?:ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)}
   set patches {}
@@ -187,12 +191,12 @@ proc copy_to_special {net patches bins} {
       odb::dbSBox_create $swire $via $x $y NONE
     } else {
       lassign $box kind layer left bottom right top
-      odb::dbSBox_create $swire $layer $left $bottom $right $top NONE
+      odb::dbSBox_create $swire $layer $left $bottom $right $top COREWIRE
     }
   }
   foreach patch $patches {
     lassign $patch layer left bottom right top
-    odb::dbSBox_create $swire [$tech findLayer $layer] $left $bottom $right $top NONE
+    odb::dbSBox_create $swire [$tech findLayer $layer] $left $bottom $right $top COREWIRE
   }
 
   # The router reads the guides of every net and stops on those of a special
