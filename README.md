@@ -150,18 +150,10 @@ the latency check, the four-state run and the swap stages' hold slack test, the 
 its constraint, macro and supply checks, the floorplan and scan check and the
 SLVT count, `signoff run --early` on the placed database, and the bad inputs
 that our own checks must reject. A clean run of `.ci/run` with an empty home
-folder took 10.5 minutes with `THREADS=8` on an otherwise idle machine
-(commit 66550ff), 18 minutes with `THREADS=4` beside another build
-(commit 8fb6e72, run 08), 12.3 minutes beside an ECO build (commit
-d09b71b, run 10), and 13.8 minutes with `THREADS=8` on an otherwise idle
-machine (commit f027482, run 11). At commit 3549f6a, with the base flow at
-12 threads, it passed in 9.9 minutes at the lowest priority beside the
-post-route repair of run 12, at commit 93643cb in 11.4 minutes on an
-otherwise idle machine, at commit 9429985 in 14.3 minutes at the lowest
-priority beside an ECO build of run 13, at commit 114fce6 in 11.2
-minutes at the lowest priority beside the second ECO's build of run 14, and
-at commit f89a6e3 in 8.8 minutes at the lowest priority beside the second
-ECO's build of run 15.
+folder took 11.4 minutes on an otherwise idle machine (commit 93643cb), 8.8
+minutes at the lowest priority beside the second ECO's build of run 15
+(commit f89a6e3), and 14.1 minutes held to three cores beside the base build
+of run 16 (commit 3799dba).
 
 Flow stages: `make synth`, `make scan`, `make floorplan`, `make pdn`,
 `make place`, `make cts`, `make groute`, `make route`, `make repair`,
