@@ -15,19 +15,34 @@ set report $::env(ROUTE_CHECK)
 file delete $report
 drt::check_drc -output_file $report
 lassign [new_marker_nets $report $::env(ROUTE_BASE_CHECK)] markers found boxes
+# A signal net that was free to move in the round and still has a marker is
+# one that the router takes as clean, so moving it again changes nothing: it
+# is routed from nothing in the next round. Clock nets stay movable, so that
+# the signal net beside them gives way.
+set free {}
+foreach net [concat [read_names $::env(ROUTE_NETS) net] [read_names $::env(ROUTE_NETS).movable net]] {
+  dict set free $net 1
+}
 set nets {}
+set reroute {}
 foreach net $found {
-  if {![$net isSpecial]} {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $free $net] && [$net getSigType] ne "CLOCK"} {
+    lappend reroute $net
+  } else {
     lappend nets $net
   }
 }
 puts "Checker markers: [marker_count $report], [marker_count $::env(ROUTE_BASE_CHECK)] on the revision before,\
-  $markers new"
+  $markers new; [llength $reroute] of their nets were free to move and are routed from nothing next"
 write_names $::env(ROUTE_NETS).check $nets
+write_names $::env(ROUTE_NETS).reroute $reroute
 
 # ANTENNAS
 set antenna_nets [check_antennas -report_file $::env(ROUTE_ANTENNA)]
 set handle [open $::env(ROUTE_NETS).checked w]
 puts $handle "$markers $antenna_nets"
 close $handle
-puts "Check: $markers markers on [llength $nets] signal nets, $antenna_nets nets over the antenna rules"
+puts "Check: $markers markers on [expr {[llength $nets] + [llength $reroute]}] signal nets, $antenna_nets nets over the antenna rules"

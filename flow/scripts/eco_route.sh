@@ -4,7 +4,8 @@
 # every other net, one round a process, until neither the router nor the
 # check with every net regular leaves a marker. Each round routes the nets of
 # the round before, and the nets that its markers named may move in the
-# next.
+# next. A net that the check names after it was free to move is routed from
+# nothing in the next round.
 set -e
 build=$1
 input=$2
@@ -73,6 +74,7 @@ while :; do
       exit 1
     fi
     cat "$list.check" >> "$list.movable.next"
+    cat "$list.reroute" >> "$list.next"
   fi
 
   sort -u "$list.next" > "$list.new"
