@@ -1,0 +1,109 @@
+Run 16: held wiring as the router reads it
+==========================================
+
+This run rebuilt all three revisions on a machine whose build folders were
+empty, so the base ran from synthesis, and found why the ECO stage's rounds
+had not closed on the second ECO. Figures that touch the macros rest on their
+typical-only views and are estimates. The base stages ran at 12 threads up to
+the post-route repair and at 8 from the fill and extraction stage, as run 14
+ran them, the ECO stages at 7, and sign-off at 8 for the base and 6 for the
+ECOs. Times are wall-clock beside other jobs. Sign-off ran in a clone of the
+project with no lock folder beside it, so its ``lock`` check reads not
+applicable there; in the project's checkout ``signoff run signoff/pfe.toml
+--only lock`` passes.
+
+The base
+--------
+
+``make repair`` and then ``make THREADS=8 gds`` at 3799dba, whose base
+scripts are those of run 14, took 2 hours (21:50 to 23:50). The result is
+run 14's base again: synthesis gave the same 50,549 logic cells, and the
+routed wire length (665,806 um), the cell counts and every recorded figure
+match ``runs/signoff.csv``, whose record check passes::
+
+   SIGNOFF PASS pfe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Our own scripts pass but for the margin check, on the same pin as before
+(304.6 ps at SS on ``g_lane[3].u_lane/g_term[5].u_term/_552_/B1``).
+
+Why held wiring hid corner spacing
+----------------------------------
+
+The ECO stage holds every unchanged net as special wiring, one box for each
+segment as the path iterator draws it, end extensions included. The
+router's reader (``io::Parser::updateNetRouting`` and ``getSBoxCoords`` in
+the detailed router's source) takes a special box as a centre line, and for
+a box of shape ``NONE`` extends both ends by half the width again. Every held
+segment therefore reached 9 nm further at each end, on M2 and M3, in the
+router's view than in the checker's. Where a new wire ended diagonally
+beside the true end of a held wire, the router saw a parallel run that met
+its spacing and never checked the corner, and the check with every net
+regular then found the corner spacing markers by the hundred. The false
+extension also gave the router markers against held nets that were not
+there in the layout. The boxes now carry the shape ``COREWIRE``, whose ends
+the router truncates, so it reads them as drawn (3799dba).
+
+=============================== ===================== =====================
+ECO stage, first rounds         run 15 (shape NONE)   run 16 (COREWIRE)
+=============================== ===================== =====================
+first ECO, round 1              0 router markers,     0 router markers,
+                                5 new checker         no new checker
+                                markers (10 nets)     marker; done
+second ECO, round 1             18 router markers     1 router marker
+second ECO, first clean check   296 new (round 4)     15 new (round 2)
+=============================== ===================== =====================
+
+The first ECO
+-------------
+
+``make eco1`` at 3799dba on this base, 00:00 to 00:20. The edits are those
+of run 15 (15 cells added, 11 removed, 7 threshold swaps, none moved), and
+the stage closed in one round::
+
+   Round 1: 34 nets listed, 0 router markers
+   Check after round 1: 0 markers, 0 nets over the antenna rules
+
+Sign-off at 6 threads, recording its figures::
+
+   SIGNOFF PASS pfe_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Sign-off counted 36 nets routed again, against 44 in run 15 and a bound of
+165. Setup is +12.1, +149.6 and +220.2 ps at SS, TT and FF, hold +25.9,
++20.2 and +9.0 ps, clock-pin slew 57.9 ps at TT and clock skew 61.7 ps at
+SS. Our clock comparison fails on 16 of the 11,240 sinks of the base,
+which moved by -3.6 to +3.7 ps at SS, eight on each of the two leaf nets
+that lost stall flops (``clknet_leaf_3_clk_core_regs`` and
+``clknet_leaf_4_clk_core_regs``); every other sink stayed within 1 ps. The margin check fails on the base's pin, whose net keeps its
+wire. ``make THREADS=8 views`` wrote the views of the base and the first
+ECO and passed their checks at SS, TT and FF, and rejected both bad inputs
+(18 minutes).
+
+The second ECO
+--------------
+
+``make eco2`` at 3799dba on this first ECO. The edits are those of run 15
+(712 nets with changed pins, 806 held nets with M2 over a changed cell)::
+
+   Round  Routed  Movable  Router markers  New checker markers
+   1      712     806      1
+   2      0       1532     0               15 (8 nets)
+   3      0       1533     0               12 (7 nets)
+
+Each round took 12 to 15 minutes. After round 3 the stage stopped with no
+held net to release: every net that the 12 markers named was already free
+to move, and the router took them as clean. They were of the kinds that the
+first ECO also has by the hundred (end-of-line keep-out, end-of-line and
+metal spacing on M4 and M5 around single nets, and two corner spacing), but
+at new places::
+
+   Lef58EolKeepOut        M5  (37.9200, 104.2430) - (37.9440, 104.2450)  eco2_net_30
+   Corner Spacing         M2  (78.1070, 125.6760) - (78.1150, 125.6940)  g_lane[3].u_lane/input_columns[120]
+                                                                          clknet_leaf_10_g_lane[3].u_lane/input_clk
+   Corner Spacing         M4  (127.6850, 5.9760) - (127.7170, 6.0000)    g_lane[0].u_lane/g_term[8].u_term/_032_
+                                                                          eco2_net_393
+
+A net that the check names after it was free to move is now routed from
+nothing in the next round, clock nets aside, which stay movable so that
+the signal net beside them gives way (576e1f2). The check of round 3's
+database with that change named 6 nets to route again and left the clock
+leaf movable.
