@@ -9,10 +9,11 @@ supply mesh, which is fed from its M9 pins. The page port and ``clk_core``
 are on the west edge and the host port and ``clk_host`` on the east edge.
 The block is closed flat in ASAP7 at 889 ps on ``clk_core`` and 1000 ps on
 ``clk_host``. There are three revisions: the base and the two ECO
-revisions, each a routed database. The base of run 14 and the first ECO of
-run 15 pass sign-off. The second ECO revision, run 14's, passes every
-sign-off check but our own goal on the nets that an ECO routes again. The
-second ECO revision is the final one.
+revisions, each a routed database. The base and the first ECO of run 16
+pass sign-off. The second ECO revision of run 16 passes every sign-off check
+but the slew limit, which 9 pins on two nets that the ECO changed miss by
+up to 26 ps at SS, so it is not signed off. The second ECO revision is the
+final one.
 
 Hand-off views
 --------------
@@ -161,11 +162,11 @@ typical supply) for the block and the top together, because the top's drop
 to the M9 pins adds to the block's own. Sign-off measures the block's share
 with every M9 strap held at the supply, and charges each dictionary SRAM
 2.5 mW and each FIFO macro 3 mW on top of their Liberty power. The figures
-below are from the signed-off base of run 14 and are estimates, because the
+below are from the signed-off base of runs 14 and 16 and are estimates, because the
 macro power rests on typical-only views. The top may use what is left.
 
 ====== ====================================== ======================================
-Rail   Block's drop, run 14                   Left for the top
+Rail   Block's drop, runs 14 and 16           Left for the top
 ====== ====================================== ======================================
 VDD    0.88% (6.2 mV)                         2.12% (14.8 mV)
 VSS    1.15% (8.1 mV)                         1.85% (12.9 mV)
@@ -224,10 +225,11 @@ register and macro clock pin, from the clock port, with the extracted
 parasitics of the flow at each corner (``tools/clock_report.tcl``). An ECO
 keeps the tree's cells and places and the wires of every clock net whose
 sinks it leaves alone. A leaf that gains or loses a flop is routed again:
-in run 15's first ECO, 19 sinks on the two leaves that lost stall flops
-moved by up to 3.6 ps, and every other sink by less than 1 ps. Run 14's
-second ECO routed the whole design again, clock wires included, and its sinks
-moved by up to 7.5 ps. Our own checks compare every sink with the revision
+in run 16's first ECO, 16 sinks on the two leaves that lost stall flops
+moved by up to 3.7 ps, and every other sink by less than 1 ps. In run
+16's second ECO, 50 sinks on nine leaves of the first lane that take the new
+flops moved by up to 3.3 ps, and every other sink by at most 1.0 ps. Our
+own checks compare every sink with the revision
 before at SS and fail on one that moved by more than 1 ps, other than the
 flops that the ECO adds or removes, and that miss is open for both ECO
 revisions.
@@ -260,13 +262,13 @@ existing chains, so its lengths differ from the base.
      - ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
      - west
      - about 727 each
-     - 727 or 728 on the base, 718 to 739 after ECO 2 (run 14)
+     - 727 or 728 on the base, 718 to 739 after ECO 2 (runs 14 and 16)
    * - 15
      - ``clk_host``
      - ``scan_in[15]``, ``scan_out[15]``
      - east
      - about 320
-     - 319 on the base and after ECO 2 (run 14)
+     - 319 on the base and after ECO 2 (runs 14 and 16)
 
 Latency and throughput
 ----------------------

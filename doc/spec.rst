@@ -177,8 +177,8 @@ ECO provisions
   Every lane holds the same program and the records of one beat come from
   one page, so one inversion serves all four. Each lane registers it at edge
   2 beside its own operands, one flop a term, which drives the term's three
-  XOR gates next to it. In run 14 the edits and their repair added 324 cells
-  and resized 15. The XOR sits
+  XOR gates next to it. In run 16 the edits and their repair added 323 cells
+  and resized 3 (21 with the threshold swaps after routing). The XOR sits
   beside the long 31-bit compare, which bit 31 joins only at its last gate,
   so the base holds 40 ps of setup slack from the bit-31 registers to the
   qualify registers, and a trial ECO 2 is timed on the placed base before

@@ -81,20 +81,20 @@ ECO and passed their checks at SS, TT and FF, and rejected both bad inputs
 The second ECO
 --------------
 
-``make eco2`` at 3799dba on this first ECO. The edits are those of run 15
-(712 nets with changed pins, 806 held nets with M2 over a changed cell)::
+``make eco2`` at 3799dba on this first ECO, 00:21 to 01:20. The edits are
+those of run 15 (712 nets with changed pins, 806 held nets with M2 over a
+changed cell)::
 
    Round  Routed  Movable  Router markers  New checker markers
    1      712     806      1
    2      0       1532     0               15 (8 nets)
    3      0       1533     0               12 (7 nets)
 
-Each round took 12 to 15 minutes. After round 3 the stage stopped with no
-held net to release: every net that the 12 markers named was already free
-to move, and the router took them as clean. They were of the kinds that the
-first ECO also has by the hundred (end-of-line keep-out, end-of-line and
-metal spacing on M4 and M5 around single nets, and two corner spacing), but
-at new places::
+After round 3 the stage stopped with no held net to release: every net that
+the 12 markers named was already free to move, and the router took them as
+clean. They were of kinds that the first ECO also has by the hundred in the
+checker's report (end-of-line keep-out and spacing, metal spacing, corner
+spacing), at new places::
 
    Lef58EolKeepOut        M5  (37.9200, 104.2430) - (37.9440, 104.2450)  eco2_net_30
    Corner Spacing         M2  (78.1070, 125.6760) - (78.1150, 125.6940)  g_lane[3].u_lane/input_columns[120]
@@ -103,7 +103,65 @@ at new places::
                                                                           eco2_net_393
 
 A net that the check names after it was free to move is now routed from
-nothing in the next round, clock nets aside, which stay movable so that
-the signal net beside them gives way (576e1f2). The check of round 3's
-database with that change named 6 nets to route again and left the clock
-leaf movable.
+nothing in the next round, clock nets aside, which stay movable so that the
+signal net beside them gives way (576e1f2). The check of round 3's database
+with that change named 6 nets to route from nothing and left the clock leaf
+movable. The stage and the steps after it (the recipe of ``make eco2`` from
+``eco_route.sh`` on, on the same edited database, since ``eco.tcl`` had not
+changed) then ran at 576e1f2, 01:24 to 02:31::
+
+   Round  Routed  Movable  Router markers  New checker markers
+   1      712     806      1
+   2      0       1532     0               15 (8 nets)
+   3      6       1527     0               0
+
+Rounds 1 and 2 repeated the first attempt exactly. The edits and their repair
+added 323 cells, resized 21 (threshold swaps among them) and moved 3 (344
+added or resized against 400, 0.005% moved). The threshold swaps took setup
+at SS from +10.5 to +12.3 ps in the flow's extraction. Sign-off counted
+1,053 nets routed again, 682 under our bound of 1,735, so its pending row was
+removed before sign-off, which at 7 threads gave::
+
+   SIGNOFF FAIL pfe_eco2 (not signed off): 27 passed; failed: electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The electrical check fails on slew: 9 pins over the 320 ps limit at SS
+(worst 346.2 ps at ``eco2_cell_290/B2``), 6 at TT and 16 at FF (worst 331.4
+ps at ``clone1223/A``). They lie on two nets that the edits changed::
+
+   net          loads  driver                          worst pin, SS
+   eco2_net_2   11     eco2_cell_3 (BUFx4, SLVT)        346.2 ps
+   net1074      50     wire1090 (BUFx24, SLVT)          331.4 ps at FF
+
+Before routing, the edits estimated every changed net more than 25 ps under
+the limit, so they resized no driver. The flow's slew stage saw 51 pins
+over our 300 ps target after routing (worst 346.2 ps) and could only give
+drivers their SLVT twins, which left both over. Every other check passed,
+equivalence with the patched RTL, the frozen clock tree (55 added flops
+excepted) and DRC among them. Setup is +12.3, +149.3 and +220.1 ps at SS,
+TT and FF, hold +25.8, +19.8 and +9.0 ps, and clock skew 62.0 ps at SS.
+Our own clock comparison fails on 50 of the 11,240 sinks of the first ECO,
+which moved by -1.2 to +3.3 ps at SS, all on nine leaf nets of the first
+lane's input and term field clocks, which take the new flops; every other
+sink stayed within 1 ps. The margin check fails on the pins over the limit.
+The SLVT share is 1.6% (1,040 of 65,654). The steps of ``make views`` for the
+second ECO wrote its views and passed their checks at SS, TT and FF.
+
+What stays open
+---------------
+
+- The second ECO misses the slew limit on two changed nets. The ECO stage
+  needs a slew repair after its routing rounds that resizes or buffers the
+  drivers of changed nets over the target, and routes their nets in one more
+  round. The miss stands in ``signoff/pending``, and the second ECO revision
+  is not signed off.
+- Both ECOs fail our 1 ps clock comparison on the leaves whose flops the
+  edits change, and all three revisions keep the base's pin at 304.6 ps over
+  our 300 ps slew target.
+
+Not run
+-------
+
+- Sign-off of the second ECO again with its slew row in ``signoff/pending``.
+- A clean-checkout ``make signoff``; the ECO stage of the second ECO ran
+  from the recipe's second step on.
+- DRC draws beyond sign-off's own.

@@ -43,3 +43,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 14_eco2_first,2026-12-27,5f1a090 (ECO 2 patch on the run 14 first ECO),final (flow extraction; 322.7 ps slew at a flag buffer input; sign-off equivalence pass),14.3,0.0,9.2,,0,9997.7
 14_eco2,2026-12-27,114fce6 (ECO 2 patch on the run 14 first ECO),final (sign-off: open; rerouted nets goal),15.1,0.0,9.6,,0,9997.7
 15_eco1,2026-12-27,8d547f6 (ECO 1 patch on the run 14 base; changed nets routed beside held wiring; 7 threads),final (sign-off: pass),12.1,0.0,9.0,,0,9940.1
+16_base,2026-12-27,3799dba (base scripts of c6fc723; stages to the repair at 12 threads and the last at 8),final (sign-off: pass),12.1,0.0,9.0,0,0,9941.8
+16_eco1,2026-12-28,3799dba (ECO 1 patch on the run 16 base; held wiring as drawn; 7 threads),final (sign-off: pass),12.1,0.0,9.0,,0,9940.2
+16_eco2_first,2026-12-28,3799dba (ECO 2 patch on the run 16 first ECO),eco route (stopped after round 3: 12 checker markers on nets free to move),,,,,,
+16_eco2,2026-12-28,576e1f2 (ECO 2 patch on the run 16 first ECO; its routing stage and the steps after it on the edits of 3799dba),final (sign-off: fail; slew over the limit on 9 pins at SS on two changed nets),12.3,0.0,9.0,,0,9997.3
