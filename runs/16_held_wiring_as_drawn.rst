@@ -17,9 +17,10 @@ The base
 
 ``make repair`` and then ``make THREADS=8 gds`` at 3799dba, whose base
 scripts are those of run 14, took 2 hours (21:50 to 23:50). The result is
-run 14's base again: synthesis gave the same 50,549 logic cells, and the
-routed wire length (665,806 um), the cell counts and every recorded figure
-match ``runs/signoff.csv``, whose record check passes::
+run 14's base again: synthesis gave the same 50,549 logic cells, the
+routed wire length (665,806 um) and the 65,327 placed cells are run 14's,
+and sign-off's record check, which holds every recorded figure within 2% of
+``runs/signoff.csv``, passes::
 
    SIGNOFF PASS pfe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
@@ -35,12 +36,12 @@ router's reader (``io::Parser::updateNetRouting`` and ``getSBoxCoords`` in
 the detailed router's source) takes a special box as a centre line, and for
 a box of shape ``NONE`` extends both ends by half the width again. Every held
 segment therefore reached 9 nm further at each end, on M2 and M3, in the
-router's view than in the checker's. Where a new wire ended diagonally
-beside the true end of a held wire, the router saw a parallel run that met
-its spacing and never checked the corner, and the check with every net
-regular then found the corner spacing markers by the hundred. The false
-extension also gave the router markers against held nets that were not
-there in the layout. The boxes now carry the shape ``COREWIRE``, whose ends
+router's view than in the checker's. Where a new wire ends diagonally
+beside the true end of a held wire, the router sees a parallel run that
+meets its spacing and no corner to check, and the check with every net
+regular then found the corner spacing markers by the hundred. We infer,
+without a check, that the false extension also gave the router some of its
+markers against held nets. The boxes now carry the shape ``COREWIRE``, whose ends
 the router truncates, so it reads them as drawn (3799dba).
 
 =============================== ===================== =====================
@@ -56,7 +57,7 @@ second ECO, first clean check   296 new (round 4)     15 new (round 2)
 The first ECO
 -------------
 
-``make eco1`` at 3799dba on this base, 00:00 to 00:20. The edits are those
+``make eco1`` at 3799dba on this base, 23:50 to 00:20. The edits are those
 of run 15 (15 cells added, 11 removed, 7 threshold swaps, none moved), and
 the stage closed in one round::
 
@@ -73,15 +74,15 @@ Sign-off counted 36 nets routed again, against 44 in run 15 and a bound of
 SS. Our clock comparison fails on 16 of the 11,240 sinks of the base,
 which moved by -3.6 to +3.7 ps at SS, eight on each of the two leaf nets
 that lost stall flops (``clknet_leaf_3_clk_core_regs`` and
-``clknet_leaf_4_clk_core_regs``); every other sink stayed within 1 ps. The margin check fails on the base's pin, whose net keeps its
-wire. ``make THREADS=8 views`` wrote the views of the base and the first
+``clknet_leaf_4_clk_core_regs``); every other sink stayed within 1 ps.
+The margin check fails on the base's pin, whose net keeps its wire. ``make THREADS=8 views`` wrote the views of the base and the first
 ECO and passed their checks at SS, TT and FF, and rejected both bad inputs
 (18 minutes).
 
 The second ECO
 --------------
 
-``make eco2`` at 3799dba on this first ECO, 00:21 to 01:20. The edits are
+``make eco2`` at 3799dba on this first ECO, 00:20 to 01:17. The edits are
 those of run 15 (712 nets with changed pins, 806 held nets with M2 over a
 changed cell)::
 
@@ -118,9 +119,10 @@ changed) then ran at 576e1f2, 01:24 to 02:31::
 Rounds 1 and 2 repeated the first attempt exactly. The edits and their repair
 added 323 cells, resized 21 (threshold swaps among them) and moved 3 (344
 added or resized against 400, 0.005% moved). The threshold swaps took setup
-at SS from +10.5 to +12.3 ps in the flow's extraction. Sign-off counted
-1,053 nets routed again, 682 under our bound of 1,735, so its pending row was
-removed before sign-off, which at 7 threads gave::
+at SS from +10.5 to +12.3 ps in the flow's extraction. A sign-off run of
+the frozen, placement and goals checks alone counted 1,053 nets routed
+again, 682 under our bound of 1,735, so the goal's pending row was removed
+before the whole sign-off, which at 7 threads gave::
 
    SIGNOFF FAIL pfe_eco2 (not signed off): 27 passed; failed: electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
 
@@ -128,8 +130,8 @@ The electrical check fails on slew: 9 pins over the 320 ps limit at SS
 (worst 346.2 ps at ``eco2_cell_290/B2``), 6 at TT and 16 at FF (worst 331.4
 ps at ``clone1223/A``). They lie on two nets that the edits changed::
 
-   net          loads  driver                          worst pin, SS
-   eco2_net_2   11     eco2_cell_3 (BUFx4, SLVT)        346.2 ps
+   net          loads  driver                          worst pin
+   eco2_net_2   11     eco2_cell_3 (BUFx4, SLVT)        346.2 ps at SS
    net1074      50     wire1090 (BUFx24, SLVT)          331.4 ps at FF
 
 Before routing, the edits estimated every changed net more than 25 ps under
@@ -142,7 +144,8 @@ TT and FF, hold +25.8, +19.8 and +9.0 ps, and clock skew 62.0 ps at SS.
 Our own clock comparison fails on 50 of the 11,240 sinks of the first ECO,
 which moved by -1.2 to +3.3 ps at SS, all on nine leaf nets of the first
 lane's input and term field clocks, which take the new flops; every other
-sink stayed within 1 ps. The margin check fails on the pins over the limit.
+sink moved by at most 1.00 ps. The margin check fails on the pins over the
+limit.
 The SLVT share is 1.6% (1,040 of 65,654). The steps of ``make views`` for the
 second ECO wrote its views and passed their checks at SS, TT and FF.
 
@@ -155,8 +158,8 @@ What stays open
   round. The miss stands in ``signoff/pending``, and the second ECO revision
   is not signed off.
 - Both ECOs fail our 1 ps clock comparison on the leaves whose flops the
-  edits change, and all three revisions keep the base's pin at 304.6 ps over
-  our 300 ps slew target.
+  edits change, and the base and the first ECO keep the base's pin at 304.6
+  ps over our 300 ps slew target.
 
 Not run
 -------
