@@ -20,8 +20,9 @@ in the middle, the decoder and host FIFO logic around the four macro stacks,
 and the host strip on the east edge.
 
 **Run 16 (commits 3799dba to 576e1f2): the base and the first ECO revision
-pass sign-off; the second ECO revision misses the slew limit on two nets.** The layout carries four repairs found after release 1.0:
-each port closes on the clock edge at which the logic behind it enters reset,
+pass sign-off; the second ECO revision misses the slew limit on two
+nets.** The layout carries four repairs found after release 1.0: each port
+closes on the clock edge at which the logic behind it enters reset,
 every core reset ends an open page packet on both sides, the page port waits
 for a finished dictionary load so that the next page meets the latency
 target, and the second ECO compares a signed term on a coded column
@@ -44,8 +45,8 @@ more than 25 ps under the limit. Run 14's second ECO (commit 114fce6, on run
 14's first ECO) met every sign-off limit but was open on our rerouted nets
 goal (38,828 over), because it routed the whole design again.
 Our own scripts pass on all three but for the flow's own slew margin (one
-pin of the base at 304.6 ps against 300 ps, kept by the first ECO; the limit
-is 320 ps) and, on both ECOs, our 1 ps clock comparison, which sinks on the
+pin of the base at 304.6 ps against 300 ps, kept by the first ECO, and the
+second ECO's pins over the 320 ps limit) and, on both ECOs, our 1 ps clock comparison, which sinks on the
 clock leaves whose flops an ECO changes miss (16 in the first ECO, up to 3.7
 ps, and 50 in the second, up to 3.3 ps).
 The clock skew at SS, 61.7 ps on the base and the first ECO, is over the
