@@ -148,6 +148,9 @@ sink moved by at most 1.00 ps. The margin check fails on the pins over the
 limit.
 The SLVT share is 1.6% (1,040 of 65,654). The steps of ``make views`` for the
 second ECO wrote its views and passed their checks at SS, TT and FF.
+Sign-off again at 14 threads, with the slew miss in ``signoff/pending``::
+
+   SIGNOFF OPEN pfe_eco2 (not signed off): 28 passed; open: electrical; not applicable: lock, antenna, rebuilt, levels, faults
 
 What stays open
 ---------------
@@ -164,7 +167,6 @@ What stays open
 Not run
 -------
 
-- Sign-off of the second ECO again with its slew row in ``signoff/pending``.
 - A clean-checkout ``make signoff``; the ECO stage of the second ECO ran
   from the recipe's second step on.
 - DRC draws beyond sign-off's own.

@@ -39,7 +39,9 @@ routed again against our bound of 165, `SIGNOFF PASS pfe_eco1: 28 passed`)
 and the second in three (1,053 nets routed again against 1,735). The
 second ECO revision passes every sign-off check but the slew limit, which 9
 pins on two nets that it changed miss by up to 26 ps at SS (`SIGNOFF FAIL
-pfe_eco2: 27 passed; failed: electrical`), so it is not signed off: the ECO
+pfe_eco2: 27 passed; failed: electrical`; with that miss in
+`signoff/pending`, `SIGNOFF OPEN pfe_eco2: 28 passed; open: electrical`), so
+it is not signed off: the ECO
 stage repairs no slew after routing, and the edits had estimated both nets
 more than 25 ps under the limit. Run 14's second ECO (commit 114fce6, on run
 14's first ECO) met every sign-off limit but was open on our rerouted nets
