@@ -237,6 +237,7 @@ image: $(B)/5_place.odb
 .PHONY: eco1 eco2 check-eco-changes-bad
 ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_edits.tcl flow/scripts/scan_procs.tcl flow/scripts/route_procs.tcl \
   flow/scripts/eco_route.sh flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl flow/scripts/drc_check.tcl \
+  flow/scripts/eco_slew.sh flow/scripts/eco_slew_check.tcl flow/scripts/eco_slew_fix.tcl \
   flow/scripts/eco_final.tcl $(MARGIN_SCRIPTS) \
   tools/eco_changes.py $(PLATFORM)
 
@@ -283,6 +284,8 @@ $(E1)/6_final.odb: $(E1)/eco.hash
 	  || (tail -20 $(E1)/eco.log; exit 1)
 	BUILD_DIR=$(E1) THREADS=$(ECO_THREADS) sh flow/scripts/eco_route.sh $(E1) $(E1)/eco_edits.odb $(E1)/eco_route.odb $(ECO1_BASE) \
 	  > $(E1)/eco_route.log 2>&1 || (cat $(E1)/eco_route.log; exit 1)
+	ECO=1 BUILD_DIR=$(E1) THREADS=$(ECO_THREADS) sh flow/scripts/eco_slew.sh $(E1) $(ECO1_BASE) \
+	  > $(E1)/eco_slew.log 2>&1 || (cat $(E1)/eco_slew.log; exit 1)
 	ECO=1 BUILD_DIR=$(E1) $(ECO_OPENROAD) flow/scripts/eco_final.tcl > $(E1)/eco_final.log 2>&1 \
 	  || (tail -20 $(E1)/eco_final.log; exit 1)
 	BUILD_DIR=$(E1) $(ECO_OPENROAD) flow/scripts/8_slew.tcl > $(E1)/8_slew.log 2>&1 \
@@ -297,6 +300,8 @@ $(E2)/6_final.odb: $(E2)/eco.hash
 	  || (tail -20 $(E2)/eco.log; exit 1)
 	BUILD_DIR=$(E2) THREADS=$(ECO_THREADS) sh flow/scripts/eco_route.sh $(E2) $(E2)/eco_edits.odb $(E2)/eco_route.odb $(ECO2_BASE) \
 	  > $(E2)/eco_route.log 2>&1 || (cat $(E2)/eco_route.log; exit 1)
+	ECO=2 BUILD_DIR=$(E2) THREADS=$(ECO_THREADS) sh flow/scripts/eco_slew.sh $(E2) $(ECO2_BASE) \
+	  > $(E2)/eco_slew.log 2>&1 || (cat $(E2)/eco_slew.log; exit 1)
 	ECO=2 BUILD_DIR=$(E2) $(ECO_OPENROAD) flow/scripts/eco_final.tcl > $(E2)/eco_final.log 2>&1 \
 	  || (tail -20 $(E2)/eco_final.log; exit 1)
 	BUILD_DIR=$(E2) $(ECO_OPENROAD) flow/scripts/8_slew.tcl > $(E2)/8_slew.log 2>&1 \

@@ -1,6 +1,8 @@
 #!/bin/sh
 # Usage: eco_route.sh BUILD INPUT.odb OUTPUT.odb BEFORE.odb
-# Routes the nets listed in BUILD/eco_route.nets beside the held wiring of
+# Routes the nets listed in BUILD/eco_route.nets (or ROUTE_NETS_FILE), with
+# the changed cells of BUILD/eco_route.cells (or ROUTE_CELLS_FILE), beside the
+# held wiring of
 # every other net, one round a process, until neither the router nor the
 # check with every net regular leaves a marker. Each round routes the nets of
 # the round before, and the nets that its markers named may move in the
@@ -18,31 +20,38 @@ if [ -z "$rounds" ]; then
 fi
 export BUILD_DIR=$build
 list=$build/eco_route.list
+nets_file=${ROUTE_NETS_FILE:-$build/eco_route.nets}
+cells_file=${ROUTE_CELLS_FILE:-$build/eco_route.cells}
+# Logs of a later pass (the slew repairs) carry its name.
+pass=${ROUTE_PASS:-}
 openroad="openroad -exit -no_init -threads $THREADS"
 
 # The router's checker reports markers on the routed revision before that
 # sign-off's deck passes. The check after routing counts only markers beyond
 # these. It runs in a process of its own, since beside the edits it took the
 # session past the machine's memory.
-CHECK_DB=$before CHECK_REPORT=$build/eco_base.check.rpt \
-  $openroad flow/scripts/drc_check.tcl > "$build/eco_base_check.log" 2>&1 \
-  || { tail -20 "$build/eco_base_check.log"; exit 1; }
+# A later pass of the same stage reads the report of the first.
+if [ -z "$pass" ] || [ ! -f "$build/eco_base.check.rpt" ]; then
+  CHECK_DB=$before CHECK_REPORT=$build/eco_base.check.rpt \
+    $openroad flow/scripts/drc_check.tcl > "$build/eco_base_check.log" 2>&1 \
+    || { tail -20 "$build/eco_base_check.log"; exit 1; }
+fi
 
-cp "$build/eco_route.nets" "$list"
+cp "$nets_file" "$list"
 : > "$list.movable"
 : > "$list.pins"
 current=$input
 round=1
 while :; do
-  if ! ROUTE_IN=$current ROUTE_OUT=$output ROUTE_NETS=$list ROUTE_CELLS=$build/eco_route.cells \
+  if ! ROUTE_IN=$current ROUTE_OUT=$output ROUTE_NETS=$list ROUTE_CELLS=$cells_file \
     ROUTE_PINS=$list.pins ROUTE_DRC=$build/eco_route.drc.rpt ROUTE_BASE_CHECK=$build/eco_base.check.rpt \
-    $openroad flow/scripts/eco_route.tcl > "$build/eco_route.$round.log" 2>&1; then
+    $openroad flow/scripts/eco_route.tcl > "$build/eco_route$pass.$round.log" 2>&1; then
     # A pin with no access point (DRT-1231) stops the router, on nets that no
     # edit touched as well. The round runs again from the same database with
     # that pin's net routed from nothing.
-    pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$build/eco_route.$round.log")
+    pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$build/eco_route$pass.$round.log")
     if [ -z "$pins" ] || [ "$round" -eq "$rounds" ]; then
-      tail -20 "$build/eco_route.$round.log"
+      tail -20 "$build/eco_route$pass.$round.log"
       exit 1
     fi
     echo "$pins" >> "$list.pins"
@@ -54,15 +63,15 @@ while :; do
   current=$output
   markers=$(cat "$list.markers")
   if [ "$markers" -gt 0 ]; then
-    cp "$build/eco_route.drc.rpt" "$build/eco_route.$round.drc.rpt"
+    cp "$build/eco_route.drc.rpt" "$build/eco_route$pass.$round.drc.rpt"
   fi
   echo "Round $round: $(wc -l < "$list") nets listed, $markers router markers"
 
   if [ "$markers" -eq 0 ]; then
     ROUTE_OUT=$output ROUTE_NETS=$list ROUTE_CHECK=$build/eco_route.check.rpt ROUTE_BASE_CHECK=$build/eco_base.check.rpt \
       ROUTE_ANTENNA=$build/eco_route.antenna.rpt \
-      $openroad flow/scripts/eco_check.tcl > "$build/eco_check.$round.log" 2>&1 \
-      || { tail -20 "$build/eco_check.$round.log"; exit 1; }
+      $openroad flow/scripts/eco_check.tcl > "$build/eco_check$pass.$round.log" 2>&1 \
+      || { tail -20 "$build/eco_check$pass.$round.log"; exit 1; }
     read found antennas < "$list.checked"
     echo "Check after round $round: $found markers, $antennas nets over the antenna rules"
     if [ "$found" -eq 0 ] && [ "$antennas" -eq 0 ]; then
