@@ -138,7 +138,7 @@ Later work raised the cases below, and each changed the design or the flow.
      - With the second ECO, a term with the signed bit set on a coded column and a bound of 2^31 or more (a range of -100 to 100, or 0 to all ones) compared signed, where a coded column compares unsigned.
      - The first lane holds each term's signed bit and computes the sign inversion from the page's coded flags (the splitter's schema register, one buffer a flag beside its flop) and the one-hot column select, holding it off on a coded column, since every lane holds the same program and the records of one beat come from one page. Every lane registers that inversion at edge 2 beside its own operands. One inversion flop in the first lane for all four lanes missed setup by 71.9 ps after routing (run 12), and gating in every lane copy from its edge 2 tag took the routed change to 540 cells. Flags taken from the edge 1 tag logic left 529 ps after the clock, and those paths missed setup by 117.9 ps after routing (run 14).
      - the second ECO's bench with a signed range of 0xFFFFFF00 to 16 on a coded column (``test=packets``)
-     - closed: the case fails on the earlier patch (17 of 32 records qualified) and passes on this one; run 16's second ECO (576e1f2) is equivalent to the patched RTL and meets setup at +12.3 ps with 344 cells added or resized, and misses only the slew limit on two nets that it changed
+     - closed: the case fails on the earlier patch (17 of 32 records qualified) and passes on this one; run 17's second ECO (fe13943) is equivalent to the patched RTL, meets setup at +12.3 ps with 345 cells added or resized, and passes sign-off
    * - R3-2
      - high
      - The tree builder placed each clock gate at its own depth, so ``clk_core`` spread over 190 ps at SS after routing (run 02) and hold repair took 7,983 buffers.
@@ -160,9 +160,9 @@ Later work raised the cases below, and each changed the design or the flow.
    * - R3-5
      - medium
      - Routing only the changed nets after a post-route repair or an ECO stops on SE and SI pins of unchanged scan flops (DRT-1231), and once those nets are routed from nothing it leaves markers against unchanged wires (1,019 on run 06's repair, 178 on the first ECO on run 05's base).
-     - The post-route repair routes the whole design again from the guides, with 25 ps of setup and 15 ps of hold margin, and a threshold swap stage closes the last few picoseconds without moving a wire. The ECO stage (``flow/scripts/eco_route.sh``) holds every unchanged net as special wiring and routes the changed nets in rounds of 20 passes; held nets that markers name or pass near, and held nets whose M2 wire crosses a changed cell, may move in the next round, a net that the final check still names after it was free to move is routed from nothing, and a pin that has no access point has its net routed from nothing. The held boxes carry a shape that the router reads as drawn, without the half width that it adds to each end of a box of shape NONE. The edits resize only drivers of nets that they change.
-     - both ECOs of run 16: the first routed in one round (36 nets routed again, SIGNOFF PASS), the second in three with no new checker marker
-     - closed for the base (run 06) and for the routing of both ECOs (run 16); the second ECO of run 16 misses the slew limit on two changed nets, which the stage does not repair after routing
+     - The post-route repair routes the whole design again from the guides, with 25 ps of setup and 15 ps of hold margin, and a threshold swap stage closes the last few picoseconds without moving a wire. The ECO stage (``flow/scripts/eco_route.sh``) holds every unchanged net as special wiring and routes the changed nets in rounds of 20 passes; held nets that markers name or pass near, and held nets whose M2 wire crosses a changed cell, may move in the next round, a net that the final check still names after it was free to move is routed from nothing, and a pin that has no access point has its net routed from nothing. The held boxes carry a shape that the router reads as drawn, without the half width that it adds to each end of a box of shape NONE. The edits resize only drivers of nets that they change, and after the rounds the stage extracts its result and resizes or buffers the driver of any net that it routed again with a pin over the 300 ps slew target, then routes those nets again.
+     - the first ECO of run 16, routed in one round (36 nets routed again, SIGNOFF PASS); the second ECO, routed in three rounds (run 16) and given one slew repair (run 17: one driver resized, one buffer, four nets routed in one round, SIGNOFF PASS)
+     - closed for the base (run 06) and for both ECOs (runs 16 and 17)
    * - R4-1
      - high
      - With 17 rows in the host FIFO and row 0x7F on the port, ``rst_host_n`` falling inside the setup window of a ``clk_host`` edge changed ``host_tvalid``, and with it the eight read pointer flops, which survive the reset, so the pointer could settle to any mix of 0x7F and 0x80 (rows lost, or 145 sent where 17 were due). The page port's handshake into the splitter's in-packet flag had the same structure.

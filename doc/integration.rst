@@ -10,9 +10,7 @@ are on the west edge and the host port and ``clk_host`` on the east edge.
 The block is closed flat in ASAP7 at 889 ps on ``clk_core`` and 1000 ps on
 ``clk_host``. There are three revisions: the base and the two ECO
 revisions, each a routed database. The base and the first ECO of run 16
-pass sign-off. The second ECO revision of run 16 passes every sign-off check
-but the slew limit, which 9 pins on two nets that the ECO changed miss by
-up to 26 ps at SS, so it is not signed off. The second ECO revision is the
+and the second ECO of run 17 pass sign-off. The second ECO revision is the
 final one.
 
 Hand-off views
@@ -227,7 +225,7 @@ keeps the tree's cells and places and the wires of every clock net whose
 sinks it leaves alone. A leaf that gains or loses a flop is routed again:
 in run 16's first ECO, 16 sinks on the two leaves that lost stall flops
 moved by up to 3.7 ps, and every other sink by less than 1 ps. In run
-16's second ECO, 50 sinks on nine leaves of the first lane that take the new
+17's second ECO, 50 sinks on nine leaves of the first lane that take the new
 flops moved by up to 3.3 ps, and every other sink by at most 1.0 ps. Our
 own checks compare every sink with the revision
 before at SS and fail on one that moved by more than 1 ps, other than the

@@ -177,8 +177,10 @@ ECO provisions
   Every lane holds the same program and the records of one beat come from
   one page, so one inversion serves all four. Each lane registers it at edge
   2 beside its own operands, one flop a term, which drives the term's three
-  XOR gates next to it. In run 16 the edits and their repair added 323 cells
-  and resized 3 (21 with the threshold swaps after routing). The XOR sits
+  XOR gates next to it. The edits and their repair added 323 cells and
+  resized 3 (run 16), the slew repair after routing added one buffer and
+  took the flag buffer of column 3 to BUFx8 (run 17), and the threshold
+  swaps took the resized count to 21. The XOR sits
   beside the long 31-bit compare, which bit 31 joins only at its last gate,
   so the base holds 40 ps of setup slack from the bit-31 registers to the
   qualify registers, and a trial ECO 2 is timed on the placed base before
@@ -194,6 +196,11 @@ ECO provisions
   cell. Neighbours that the router moves to make room count against the same
   bound. A clock leaf that gains or loses a flop is routed again, and its
   sinks may move.
+- Before routing, the edits judge a changed net's slew on the extraction of
+  the revision before, where a new net has no wire at all. The ECO stage
+  therefore extracts its routed result and holds every net that it routed
+  again to the 300 ps slew target, with a larger driver or a buffer in front
+  of the far loads, and routes those nets once more.
 
 Floorplan
 ---------

@@ -47,3 +47,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 16_eco1,2026-12-28,3799dba (ECO 1 patch on the run 16 base; held wiring as drawn; 7 threads),final (sign-off: pass),12.1,0.0,9.0,,0,9940.2
 16_eco2_first,2026-12-28,3799dba (ECO 2 patch on the run 16 first ECO),eco route (stopped after round 3: 12 checker markers on nets free to move),,,,,,
 16_eco2,2026-12-28,576e1f2 (ECO 2 patch on the run 16 first ECO; its routing stage and the steps after it on the edits of 3799dba),final (sign-off: fail; slew over the limit on 9 pins at SS on two changed nets),12.3,0.0,9.0,,0,9997.3
+17_eco2,2026-12-28,fe13943 (slew repair after routing; on the routed second ECO of run 16),final (sign-off: pass),12.3,0.0,9.0,,0,9997.6

@@ -38,20 +38,20 @@ pfe_eco1,wire_length_um,665882
 pfe_eco2,bench_burst_beats_per_kcycle,1000
 pfe_eco2,bench_page_beats_per_kcycle,1000
 pfe_eco2,bench_random_beats_per_kcycle,997.8
-pfe_eco2,cell_area_um2,9997.27
+pfe_eco2,cell_area_um2,9997.61
 pfe_eco2,core_area_um2,25111.1
 pfe_eco2,die_area_um2,26539
 pfe_eco2,die_aspect,1.6
-pfe_eco2,eco_cells_changed,344
-pfe_eco2,eco_moved_pct,0.00456941
-pfe_eco2,eco_nets_rerouted_excess,-682
+pfe_eco2,eco_cells_changed,345
+pfe_eco2,eco_moved_pct,0.00456934
+pfe_eco2,eco_nets_rerouted_excess,-686
 pfe_eco2,excepted_endpoints,88
 pfe_eco2,exceptions,16
-pfe_eco2,hold_slack_ns,0.009049
+pfe_eco2,hold_slack_ns,0.009006
 pfe_eco2,max_delays_ns,0.889
 pfe_eco2,period_ns,0.889
 pfe_eco2,power_mw,108.011
-pfe_eco2,setup_slack_ns,0.012277
+pfe_eco2,setup_slack_ns,0.012342
 pfe_eco2,synth_cells,55560
 pfe_eco2,timed_endpoints,47106
-pfe_eco2,wire_length_um,672870
+pfe_eco2,wire_length_um,672858
