@@ -90,10 +90,20 @@ lane that take the new flops). The margin check fails on the base's pin at
 305.4 ps at SS, against our 300 ps target. The steps of ``make views`` for
 the second ECO wrote its views and passed their checks at SS, TT and FF.
 
+Rebuild from the edits
+----------------------
+
+``make eco2`` at f66bdf2 then ran in a fresh clone on run 16's base, 04:49
+to 06:56 at 7 threads, which built the first ECO and then the second from
+their edits. The first ECO's slew check read none of its 44 nets over the
+target, and its DEF is byte for byte run 16's. The second ECO repeated run
+16's three rounds and this run's repair line for line, and its DEF and
+netlist are byte for byte the ones signed off above. CI (``.ci/run`` with an
+empty home folder) passed at f66bdf2 in 13.5 minutes, held to three cores
+beside that build.
+
 Not run
 -------
 
-``make eco1`` and ``make eco2`` from the edits were not run again at
-fe13943. The first ECO's database is run 16's, and the second ECO's edits
-and first routing pass are run 16's, since the scripts before the new step
-are unchanged for them. ``make signoff`` from a clean checkout was not run.
+``make signoff`` from a clean checkout was not run, and neither was
+sign-off on the rebuilt databases, which equal the signed-off ones.

@@ -48,3 +48,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 16_eco2_first,2026-12-28,3799dba (ECO 2 patch on the run 16 first ECO),eco route (stopped after round 3: 12 checker markers on nets free to move),,,,,,
 16_eco2,2026-12-28,576e1f2 (ECO 2 patch on the run 16 first ECO; its routing stage and the steps after it on the edits of 3799dba),final (sign-off: fail; slew over the limit on 9 pins at SS on two changed nets),12.3,0.0,9.0,,0,9997.3
 17_eco2,2026-12-28,fe13943 (slew repair after routing; on the routed second ECO of run 16),final (sign-off: pass),12.3,0.0,9.0,,0,9997.6
+17_eco_rebuild,2026-12-28,f66bdf2 (make eco2 from the edits on the run 16 base; both ECO revisions),final (DEF of both revisions byte for byte those of 16_eco1 and 17_eco2; sign-off not run again),12.3,0.0,9.0,,0,9997.6

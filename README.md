@@ -154,8 +154,9 @@ SLVT count, `signoff run --early` on the placed database, and the bad inputs
 that our own checks must reject. A clean run of `.ci/run` with an empty home
 folder took 11.4 minutes on an otherwise idle machine (commit 93643cb), 8.8
 minutes at the lowest priority beside the second ECO's build of run 15
-(commit f89a6e3), and 14.1 minutes held to three cores beside the base build
-of run 16 (commit 3799dba).
+(commit f89a6e3), 14.1 minutes held to three cores beside the base build
+of run 16 (commit 3799dba), and 13.5 minutes held to three cores beside the
+ECO builds of run 17 (commit f66bdf2).
 
 Flow stages: `make synth`, `make scan`, `make floorplan`, `make pdn`,
 `make place`, `make cts`, `make groute`, `make route`, `make repair`,
@@ -187,9 +188,10 @@ most three repairs in all.
 Run 16 built the base and the first ECO at commit 3799dba and the second
 ECO's routing rounds at 576e1f2, on the edited database that `make eco2` at
 3799dba had written. Run 17 ran the slew repair and the steps after it at
-fe13943 on that routed second ECO. The same check on the first ECO's routed
-database finds no net over the target, so the step leaves that revision as
-it is. The full reroute that run
+fe13943 on that routed second ECO, and then `make eco2` at f66bdf2 built
+both ECO revisions again from their edits, with the same DEF, byte for
+byte. The check finds no net of the first ECO over the target, so the step
+leaves that revision as it was. The full reroute that run
 14's ECO revisions used is at commit 114fce6. `make signoff` builds and signs off the base and both
 ECO revisions, each followed by our own scripts (`tools/own_checks.sh`), with
 sign-off at 8 threads. `make signoff-one CONFIG=... BUILD=... BASE=...` does
