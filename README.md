@@ -38,7 +38,9 @@ of them a new net with no wire yet. Run 17 added a slew repair to the stage
 after its routing rounds, which resized one driver, put one buffer in front
 of 24 loads and routed the four nets of those cells again in one round.
 The second ECO then passed (`SIGNOFF PASS pfe_eco2: 28 passed`, 345 cells
-added or resized, 1,054 nets routed again against 1,735).
+added or resized, 1,054 nets routed again against 1,735). `make eco2` at
+f66bdf2 then built both ECO revisions again from their edits, with the DEF
+of each byte for byte the one signed off.
 Our own scripts pass on all three but for the flow's own slew margin (one
 pin of the base at 304.6 ps against 300 ps, kept by the first ECO and at
 305.4 ps in the second) and, on both ECOs, our 1 ps clock comparison, which
